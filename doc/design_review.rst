@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before the RTL was written, against the requirements,
+by working concrete cases through it: sustained operation; limits, errors and
+mode changes; and the budgets of area, pins, timing, power and cells. A
+second reading of the plan added cases S1 to S6. Each finding below was shown
+with a failing case, and the plan was corrected. The last column names the
+test or run that covers the fix; "open" means that it has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 9 30 28
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the coefficient's exponent taken from the basis energy alone, two
+       users at correlation 0.9 give a mantissa of 461 at 2^14 per antenna
+       and 0.45 at 2^9, which rounds to 0, so nothing is subtracted and the
+       rate term is 2.3 bits high.
+     - serious
+     - Coefficient formed on mantissas and normalized to a 10-bit I/Q
+       mantissa under one shared exponent (Numerics, Coefficient).
+     - Bench run ``extreme`` (the pair at 2^14 and 2^9, and the level sweep
+       from 2^6 to 2^15) against the model; the model's error-bound sweep.
+   * - R2
+     - Member 1 at +32767 everywhere and member 2 with antenna 0 at +32767
+       and the rest at -32767 give c = -0.96875 and v0 = 64,510, which wraps
+       in 16 bits, so E2 is 18 dB low.
+     - serious
+     - Block exponent for each user and normalization with 4 bits of
+       headroom (Numerics, Block exponent and normalization).
+     - Bench run ``extreme`` (the overflow pair).
+   * - R3
+     - With synchronous resets only, req_ready stays 1 for an edge after
+       rst_n falls and a group is accepted and dropped; a reset spread over
+       thousands of flops splits a domain across two edges; a gated register
+       whose clock is off is never reset.
+     - serious
+     - Four reset synchronizers gating the ready and valid outputs, logic
+       reset from one register after them, clock gates on during reset.
+     - Bench runs ``reset_core``, ``reset_ingest`` and ``reset_both``; the
+       four-state simulation from all-X (open).
+   * - R4
+     - Saturating raw upper bits needs 4W + 18 gates, over 30 for the W that
+       small basis vectors need, and the spares would sit 45 to 68 um from a
+       loop stage without slack.
+     - serious
+     - Shared exponent and timed range flags in the base; change 1 is 18 AO22
+       and a few inverters on the broadcast stage, which keeps 300 ps of
+       slack at SS; a spare cluster beside the quantizer register.
+     - Trial run of the change 1 script on the routed base (open).
+   * - R5
+     - A sticky bit from the bare range flag reads 1 after reset, because the
+       reciprocal's input is 0, and bit 63 driven straight to the port
+       changes under backpressure.
+     - moderate
+     - Clamp condition qualified by the input strobe; bit 63 from a spare
+       flop loaded with the result register; spare flops beside it.
+     - Respin bench runs (open).
+   * - R6
+     - Three lanes take 792 cycles a group; five need 13 macros and leave 7
+       loop cycles; six leave 5 loop cycles against the 6 needed.
+     - moderate
+     - LANES fixed at 4; elaboration stops on any other value.
+     - Elaboration with LANES = 3; ``FIGURE cycles_per_group`` of run
+       ``workload``.
+   * - R7
+     - Two contexts loaded together finish 16 cycles apart, so single result
+       intervals alternate between 16 and 1136 cycles.
+     - moderate
+     - Throughput is the mean (t[n+2m] - t[n]) / 2m with m of at least 4; a
+       second run starts the contexts at other offsets.
+     - Bench runs ``workload`` and ``offset``.
+   * - R8
+     - 756 spares are 1.5% of 50,000 cells, but hold buffers and the tree
+       bring the count above 55,000, which leaves 1.36%.
+     - moderate
+     - About 2% inserted at placement; count and distance checked on the
+       final database.
+     - Spare-cell check in ``make signoff`` (open).
+   * - S1
+     - At the top of the shifter's range a coefficient of +600 + 5j wraps to
+       -424 in I; saturating by bit 9 then gives -512, and one shared flag
+       also saturates Q, so the lanes get -512 + 511j.
+     - serious
+     - Bit 9 keeps the true sign and only bits 8 to 0 wrap; one range flag
+       for each component, ORed for the result word.
+     - Model self-test of that case with and without change 1; bench run
+       ``extreme`` (groups with the flag set).
+   * - S2
+     - Quads 15 to 1 written near 16,000 and then quad 0 near 100 leave an
+       exponent of 8 from quad 0 alone, and the first pass overflows.
+     - serious
+     - Loads specified quad 0 first and quad 15 last; running and committed
+       exponents, the smaller of the two used, which also covers that
+       descending case; beats of a user held during its members' first
+       passes, and the exponent kept with the member.
+     - Bench run ``ingest`` (the descending load and rewrites of users in
+       flight); model self-test of the exponent rules.
+   * - S3
+     - A core-only reset closes ing_ready asynchronously to clk_ing, inside
+       the setup window of the running estimator.
+     - serious
+     - ing_ready comes from a clk_ing register, closed through the clk_ing
+       copy of rst_n; the write side resets after the port has closed.
+     - Bench check that ing_ready changes only at clk_ing edges, in runs
+       ``reset_core`` and ``reset_both``.
+   * - S4
+     - The ports open at the synchronizer's release, one edge before the
+       registered reset lets the logic go, so the first word is lost.
+     - serious
+     - Ready and valid are gated by the registered reset as well.
+     - Bench check of an access in the first ready cycle after each reset.
+   * - S5
+     - Residual SRAMs turned by 90 degrees have gates across those of the
+       rest of the die, which a FinFET process cannot make.
+     - serious
+     - Only R0, MY, MX and R180; residual SRAMs upright and staggered.
+     - Floorplan check on the placed database.
+   * - S6
+     - A sequencer that sends only the energies it needs to the reciprocal
+       gives no strobe for a group's last member, so change 2 can't see its
+       low energy.
+     - moderate
+     - Every member's energy is strobed into the reciprocal unit, the last
+       one included.
+     - Respin bench run with a low-energy last member (open).

@@ -1,0 +1,380 @@
+Isabela-GRE specification
+=========================
+
+Isabela-GRE is a massive-MIMO group rate evaluator. It holds the channel
+estimates of 32 users, each over 64 antennas, and scores candidate groups of
+up to eight users. For each member in order, the projections of its channel
+onto the members already chosen are removed by modified Gram-Schmidt, and the
+member's residual energy E is turned into a rate term log2(1 + S x E), where S
+is the configured SNR scale. The group's score is the sum of the terms. The
+block is one flat level, ``gre``, in ASAP7 at 800 MHz with 12 SRAM macros. A
+metal-only respin of it, ``gre_respin``, carries two late changes.
+
+The ports, packet formats and ordering rules are in the interface
+specification (Isabela-GRE interface). This document gives the structure,
+the numerics that the reference model fixes bit for bit, the timing plan,
+and the floorplan.
+
+Sizes
+-----
+
+The design has four complex lanes (``LANES`` = 4). A pass streams the 64
+antennas of one vector through the four lanes, one antenna per lane per cycle,
+so a pass takes 16 cycles. Member k of a group needs k passes, so an
+eight-member group needs 1 + 2 + ... + 8 = 36 passes.
+
+Two groups are in flight, in contexts A and B, which alternate 16-cycle slots.
+With both contexts busy an eight-member group takes 36 x 32 = 1152 cycles in
+its context, which is 576 cycles per group for the block. The requirement is
+640 cycles or better.
+
+``LANES`` is a parameter of ``gre``, and elaboration stops on any value but 4,
+because only four lanes fit the memory plan:
+
+==========  ======  ==========  =====================================================
+Lanes       Pass    Per group   Reason against
+==========  ======  ==========  =====================================================
+3           22      792         over 640 cycles; 24 residual accesses per 22 cycles
+4           16      576         chosen
+5           13      468         passes do not fill four-antenna words, both channel
+                                banks busy in every cycle, 7 cycles left for the lane
+                                stages in the loop, 13 macros
+6           11      396         5 cycles left in the loop against 6 for the multipliers
+==========  ======  ==========  =====================================================
+
+Pass schedule
+-------------
+
+A context runs the passes of its group in the order member 1 pass 1, member 2
+passes 1 and 2, and so on up to member K pass K. In pass p of member k:
+
+- The working residual v is read. In pass 1 it is the member's channel,
+  normalized by the member's exponent. In later passes it is the residual
+  written by the previous pass.
+- For p > 1 the update v = v - c(p-1) q(p-1) is made with the coefficient of the
+  previous pass, and the new v is written back.
+- For p < k the lanes accumulate conj(q(p)) v over the 64 antennas. At the end
+  of the pass the reduction turns the sum into the coefficient c(p).
+- For p = k the lanes accumulate |v|^2, which is the member's residual
+  energy, and v is written as basis vector q(k).
+
+In cycle t of a pass (t = 0 to 15), lane l handles antenna 4t + l. A context
+starts a new group in its first slot after the previous one ends, so slots are
+never left empty while groups are waiting. A context whose partner is idle
+still waits one slot between its own passes.
+
+Numerics
+--------
+
+Every format below is fixed by the reference model. Integer division rounds
+toward minus infinity (floor), and every shift of a signed value is
+arithmetic.
+
+Block exponent and normalization
+  The user's exponent e (0 to 15) is defined in the interface specification.
+  A member's normalization shift is n = e - 4 (from -4 to 11). In the first
+  pass each channel component x becomes x << n for n >= 0 and x >> -n for
+  n < 0. The normalized channel's largest component is then below 2^11, and
+  since projection never increases the norm, no residual element can exceed
+  sqrt(128) x 2^11 = 23,170, which leaves the 16-bit residual its headroom.
+  The residuals of a member are mantissas under its own n.
+
+Update
+  In pass p > 1, with coefficient mantissa (cI, cQ) (10-bit signed each) and
+  shift h (0 to 24) from the previous pass, and basis element (qI, qQ) of
+  q(p-1):
+
+  - uI = cI qI - cQ qQ and uQ = cI qQ + cQ qI, exact (27-bit signed).
+  - dX = (uX + 2^(h-1)) >> h for h > 0, and dX = uX for h = 0.
+  - The new vX is (vX - dX) modulo 2^16, read as a signed 16-bit value.
+
+  The modulo only matters after an out-of-range coefficient.
+
+Projection and energy
+  Each lane accumulates, over its 16 antennas, the products conj(q) v
+  (real part qI vI + qQ vQ, imaginary part qI vQ - qQ vI), or vI^2 + vQ^2 in
+  the energy pass, into a 37-bit signed accumulator for each part, which
+  holds 16 products of full-scale 16-bit values without overflow. The
+  reduction adds the four lanes into a 39-bit signed sum (AI, AQ). For the
+  energy pass the energy EM is AI, which is never negative.
+
+Reciprocal
+  For a basis energy EM, the clamp condition is EM < 2^10. A clamped energy is
+  taken as 2^10. With k = floor(log2 EM) (10 to 37) and
+  m = floor(EM x 2^(11-k)) (2^11 to 2^12 - 1), the reciprocal mantissa is
+  r = floor((2^23 - 1) / m), from 2048 to 4095, so 1/EM is close to
+  r x 2^(-12-k). The reciprocal of every member's energy is computed,
+  including the last member's, because the clamp condition with its input
+  strobe is a respin connection point.
+
+Coefficient
+  The coefficient is c = A / EM(p) on mantissas, because the member exponents
+  cancel between projection and update. From the lane sum (AI, AQ):
+
+  1. t is the smaller of the leading-sign counts of AI and AQ in 39 bits. The
+     mantissa is NX = floor(AX x 2^(t-26)) (13-bit signed), with the
+     sum's exponent 26 - t.
+  2. PX = NX x r (25-bit signed).
+  3. s = 15 if the larger of |PI| and |PQ| is at least 2^23, else 14. The
+     quantized mantissa is qX = PX >> s (10-bit signed).
+  4. The coefficient exponent is ce = s + 14 - t - k, and the update shift is
+     h = -ce.
+
+  The update shifter covers ce from -24 to 0. Below -24 the coefficient is
+  zero (qI = qQ = 0, h = 24). If AI = AQ = 0 the coefficient is zero with
+  h = 24. Above 0, with d = ce, component X is out of range if qX x 2^d lies
+  outside -512 to 511. An in-range component is qX x 2^d. An out-of-range
+  component keeps its true sign in bit 9, and bits 8 to 0 are bits 8 to 0 of
+  qX x 2^min(d,9), so it wraps. Its range flag is set, and h = 0. Each
+  component has its own flag, and the result word reports their OR over
+  every coefficient of the group.
+
+Rate unit
+  For member energy EM > 0 with normalization shift n and configuration
+  (snr_mant, snr_shift):
+
+  1. j = floor(log2 EM), m16 = floor(EM x 2^(15-j)) (16 bits).
+  2. z = m16 x snr_mant (32 bits), and S x E = z x 2^X with
+     X = j - 15 - 2n - snr_shift.
+  3. w = floor(z x 2^(X+16)), and u = 2^16 + w, which is 1 + S x E with 16
+     fraction bits. If w >= 2^64 - 2^16, u = 2^64 - 1.
+  4. b = floor(log2 u) (16 to 63), f is the 8 bits of u below its leading
+     one, and the term is (b - 16) x 256 + T(f), with the table
+     T(f) = round(256 x log2(1 + f/256)) (0 to 255, halves rounded up).
+
+  For EM = 0 or snr_mant = 0 the term is 0. A term is at most 12,287
+  (48 bit/s/Hz), and the score, the sum of up to eight terms, fits in 24 bits.
+
+Error bound
+  For channels from 2^6 to 2^15 of full scale, with random complex Gaussian
+  users and groups of up to eight, every in-range result's score must lie
+  within 0.05 bit/s/Hz per member of double-precision modified Gram-Schmidt with
+  the same SNR scale, for members whose exact residual energy is above the
+  reciprocal's range. The reference model's own sweep measures the margin
+  (see Verification).
+
+Pipeline and the coefficient loop
+---------------------------------
+
+The lane pipeline has these stages, counted from the cycle in which an
+element's residual SRAM word or channel SRAM data enters the lane:
+
+======  =======================================================
+Stage   Work
+======  =======================================================
+R1      channel SRAM output registered, or residual word element selected
+R2      normalize (pass 1) or hold v; select q(p-1) and q(p) elements
+U1      update products cI qI, cQ qQ, cI qQ, cQ qI
+U2      product sums uI, uQ
+U3      shift by h with rounding, subtract from v; new v registered
+P1      projection products (or squares)
+P2      product sums
+ACC     accumulator
+======  =======================================================
+
+The update, subtract and projection stages (U1 to P2) take at most 10 cycles,
+as the loop inequality 15 + L_acc + 6 < 32 + L_upd requires, where L_acc is
+the latency from read to accumulator and L_upd from read to the update
+multiplier. The loop then has six register stages from the last element's
+product entering the accumulator to the coefficient in the lane:
+
+======  ==================================================================
+Edge    Register
+======  ==================================================================
+1       lane accumulators (closed in one cycle)
+2       reduction sum (AI, AQ), at the block's center
+3       normalized mantissa (NI, NQ), t
+4       products (PI, PQ), exponent sum, reciprocal looked up
+5       quantizer register: qI, qQ, h, range flags
+6       lane coefficient register of the pass's context
+======  ==================================================================
+
+Edge 6 does only the broadcast. Its path from the quantizer register to the
+lanes must keep at least 300 ps of setup slack at SS, because the first
+respin change puts two levels of gates on it. Each lane holds one
+coefficient register per context. The reciprocal of E(k) is first needed at
+edge 4 of member k+1's pass k, at least 32 cycles after member k's energy pass,
+so the reciprocal unit may take up to 20 cycles.
+
+Memories
+--------
+
+==========================  =====  ===============================================
+Macro                       Count  Use
+==========================  =====  ===============================================
+``fakeram7_256x32``         8      channel estimates, one antenna per word
+``fakeram_256x128``         4      basis and working residuals, one per lane
+==========================  =====  ===============================================
+
+Antenna a of user u lives in channel SRAM a mod 8 at address 8u + a/8, with I
+in bits 15 to 0. SRAMs 0 to 3 form bank 0 and 4 to 7 bank 1. In cycle t of a
+first pass, lane l reads SRAM 4(t mod 2) + l, so the lanes read one bank per
+cycle and the banks alternate. Lane l is wired to SRAMs l and l + 4. An ingest
+beat for quad q fills the four SRAMs of bank q mod 2 at address 8u + q/2, in a
+cycle in which that bank is not read.
+
+Residual SRAM l holds the 16 antennas of lane l for each vector in four
+128-bit words, word w holding antennas 4(4w + i) + l for i = 0 to 3 in bits
+32i + 31 to 32i (I low). The address is {context, slot, word}, with slots 0
+to 7 for the basis vectors q(1) to q(8) and slot 8 for the working residual.
+The SRAM is single-port, so each four-cycle frame holds four accesses: read
+v, read q(p-1), read q(p) and write the new v. The writes of one pass fall in
+the frames of the next slot, which belongs to the other context, and the next
+pass of the same context reads v only after its last write. Every SRAM sits
+behind a wrapper. The fakeram views are typical only, so every figure that
+rests on them is an estimate.
+
+Units
+-----
+
+The cell counts in this table are the plan's estimates, replaced by the first
+synthesis (see Cell count).
+
+======================  =============================================  ========
+Module                  Function                                       Planned
+======================  =============================================  ========
+``gre_lane`` x 4        normalize, update multiplier, subtract,        8,500
+                        projection multiplier, accumulator, residual
+                        word packing
+``gre_reduce``          lane sum, normalization, reciprocal product,   4,000
+                        quantizer, broadcast, reciprocal store
+``gre_recip``           exact reciprocal of a basis energy             1,500
+``gre_rate``            S x E, log2 by leading one and table, score    2,500
+``gre_seq``             request decode, configuration, two contexts,   3,500
+                        slot schedule, SRAM addressing, result queue
+``gre_ingest``          asynchronous queue, exponents, channel writes  2,500
+wrappers                ``gre_sram_256x32``, ``gre_sram_256x128``,
+                        ``gre_clock_gate``, ``gre_sync``,
+                        ``gre_reset_sync``
+total                   logic before scan and the clock tree           48,000
+======================  =============================================  ========
+
+The respin connects to nets that keep their names through synthesis:
+``coef_oor_i`` and ``coef_oor_q`` (quantizer range flags), ``coef_i`` and
+``coef_q`` (quantizer mantissas), ``recip_clamp`` (clamp condition),
+``recip_in_valid`` (reciprocal input strobe, one per member energy),
+``res_load`` (result register load enable) and ``core_rst`` (the core's
+synchronous reset).
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` (1.25 ns) and ``clk_ing`` (2.0345 ns) are asynchronous. Ingest beats
+cross in an eight-entry queue with Gray-coded pointers, each pointer bit
+passing a two-stage synchronizer. Every crossing is bounded by a maximum
+delay of 1.25 ns.
+
+Each reset pin has a synchronizer in each domain, four in all, asserted
+asynchronously and released after two edges of its clock. The logic of a
+domain resets synchronously from one register stage after its synchronizers,
+so the whole domain enters and leaves reset on one edge, and every clock gate
+is on while its domain is in reset.
+
+- ``req_ready`` and ``res_valid`` are gated by the core synchronizer's output
+  and by the registered core reset, so they fall in the cycle in which
+  ``rst_n`` falls and rise only after the logic behind them has left reset.
+- ``ing_ready`` comes from a clk_ing register. It falls at once with
+  ``rst_ing_n``, through that synchronizer's output, but a core-only reset
+  reaches it through the clk_ing copy of ``rst_n``, so ``ing_ready`` never
+  changes out of step with clk_ing while the estimator runs. The queue's write
+  side resets one cycle after ``ing_ready`` has closed.
+- Either reset empties the queue on both sides.
+
+The minimum reset length follows from the slowest path that a reset must
+clear: ``rst_n`` reaches the queue's write side through two synchronizer
+stages, the registered reset and one more stage, four clk_ing edges or
+8.1 ns, and the queue's read side must stay in reset until the write side is
+empty. 24 ns covers that with margin, plus the clk edges.
+
+Scan and clock gating
+---------------------
+
+Every register of the logic has a scan twin, because all logic resets
+synchronously. The four reset synchronizers are the only asynchronous
+flip-flops; ASAP7 has no scan flop with an asynchronous reset, so they stay
+out of the chains, and in test mode the reset pins bypass them. Scan flops
+are swapped in after the floorplan and stitched by location after global
+placement into 8 chains balanced within one flop, with a lockup latch where
+a chain changes clock. Clock gates are instances of ``gre_clock_gate`` with
+their test enable on ``scan_en``. In shift both clocks run at 10 ns.
+
+Spare cells
+-----------
+
+Spare groups hold every spare type: inverter, buffer, NAND2, NOR2, AND2, OR2,
+XOR2, XNOR2, AOI21, OAI21, AO22, tie cells and a scan flop on ``clk``,
+stitched into a chain. They stand on a grid that puts every standard cell
+within 20 um of a group. About 2% of the instances are inserted at placement,
+so that at least 1.5% of the final standard cells, fill, taps and decap aside,
+remain spares after repair, the tree and hold buffering. A cluster of at least
+20 AO22 and 4 NOR2 or inverters stands beside the quantizer register, and
+spare flops stand beside the result register.
+
+Floorplan
+---------
+
+Outline
+  The outline is a rectangle 1.6 times as wide as high, at 46% starting
+  utilization, counting synthesized standard cells and macros over the core.
+  The macros take 8 x 351.1 + 4 x 1404.5 = 8,427 um2. The outline is recomputed
+  from the first synthesis (see Cell count) and fixed at RTL freeze.
+
+Macros
+  Macros may stand only in R0, MY, MX or R180, because the fins and gates of a
+  FinFET layout run in one direction, so the residual SRAMs stand upright. Two
+  upright residual SRAMs (84 um) do not fit above one another in the core, so
+  they are staggered: RES0 and RES1 hang from the north edge and RES2 and RES3
+  stand on the south edge, with the south ones shifted along x so that no two
+  overlap. Each channel pair stands at a corner, CH0 and CH4 north-west, CH1
+  and CH5 north-east, CH2 and CH6 south-west, CH3 and CH7 south-east. Every
+  macro has its pin edge toward the core's center, and a halo keeps cells off
+  its edges.
+
+Pins
+  Ingest pins are on the west edge between the corner macros, and the request,
+  result, clock, reset and test pins on the east edge.
+
+Routing layers
+  Signals use M1 to M7. M7 runs vertically, and a third of its tracks, in
+  evenly spaced strips across the width, carry no project shape: routing
+  blockages keep signals out and the M7 supply straps lie between the strips.
+  Macros obstruct M1 to M4, so M5 to M7 pass over them.
+
+Power grid
+  M1 rails, M2 rails joined to them, M5 and M6 straps over the whole core and
+  the macros, and M7 straps as the block's supply pins. Static drop at SS with
+  each SRAM at 1.5 mW must stay within 3% per rail.
+
+Verification
+------------
+
+The reference model in ``model/`` is a transaction-level Python model of the
+block: ingest beats, request words and resets go in, result words come out. It
+carries a switch for each respin change. Its generator writes the cases in
+``tests/cases/``, which the top-level testbench in ``tb/`` replays.
+
+Case files
+  A case is a text file for ``$readmemh`` into a 128-bit memory. Each record
+  is four words: operation, address, data and word, one hexadecimal token
+  each, so record i starts at index 4i.
+
+  ====  ===================  ==============================================
+  Op    Name                 Meaning
+  ====  ===================  ==============================================
+  00    end                  end of the case
+  01    beat                 ingest beat: address is ing_addr, data is ing_data
+  02    request              request word (group, configuration or reserved)
+  03    result               expected result of the latest group request
+  04    barrier              wait for every expected result, then for the
+                             ingest side to be idle for 256 clk cycles
+  05    core reset           pulse rst_n
+  06    ingest reset         pulse rst_ing_n
+  07    both resets          pulse both
+  08    optional result      as 03, but a reset that follows may drop it
+  09    idle                 send no request for address clk cycles
+  ====  ===================  ==============================================
+
+  Tags are unique between barriers, and results are matched by tag. A group
+  whose expected result is optional must either return that word before the
+  reset ends or never return. The testbench chooses the handshake timing and
+  the reset phase and length from its seed.
