@@ -70,14 +70,15 @@ def reciprocal(energy):
 
 # quantizer
 
-def place_component(value, true_negative, change1=False):
-    """Fit qX * 2^min(d, 9) into the 10-bit field and return (field, flag)."""
+def place_component(mantissa, scale, change1=False):
+    """Fit qX * 2^d into the 10-bit field and return (field, flag)."""
+    value = mantissa << scale
     if -512 <= value <= 511:
         return value, False
     if change1:
-        return (-512 if true_negative else 511), True
-    low = value & 0x1FF
-    return (low - 512 if true_negative else low), True
+        return (-512 if mantissa < 0 else 511), True
+    low = (mantissa << min(scale, 9)) & 0x1FF
+    return (low - 512 if mantissa < 0 else low), True
 
 
 def quantize(sum_i, sum_q, recip_mant, recip_exp, change1=False):
@@ -109,9 +110,8 @@ def quantize(sum_i, sum_q, recip_mant, recip_exp, change1=False):
     if ce <= 0:
         return mant_i, mant_q, -ce, False, False, detail
 
-    scale = min(ce, 9)
-    coef_i, flag_i = place_component(mant_i << scale, mant_i < 0, change1)
-    coef_q, flag_q = place_component(mant_q << scale, mant_q < 0, change1)
+    coef_i, flag_i = place_component(mant_i, ce, change1)
+    coef_q, flag_q = place_component(mant_q, ce, change1)
     return coef_i, coef_q, 0, flag_i, flag_q, detail
 
 

@@ -65,11 +65,16 @@ class Quantizer(unittest.TestCase):
         self.assertEqual(quantize(-614912, 4352, 4095, 10, change1=True)[:5], (-512, 4, 0, True, False))
 
     def test_component_top_of_range(self):
-        field, flag = place_component(600, False)
+        field, flag = place_component(600, 0)
         self.assertEqual((field, field >> 9 & 1, flag), (88, 0, True))
-        self.assertEqual(place_component(5, False), (5, False))
-        self.assertEqual(place_component(600, False, change1=True), (511, True))
-        self.assertEqual(place_component(5, False, change1=True), (5, False))
+        self.assertEqual(place_component(5, 0), (5, False))
+        self.assertEqual(place_component(600, 0, change1=True), (511, True))
+        self.assertEqual(place_component(5, 0, change1=True), (5, False))
+
+    def test_component_far_above_range(self):
+        self.assertEqual(place_component(-1, 10), (-512, True))
+        self.assertEqual(place_component(-1, 9), (-512, False))
+        self.assertEqual(place_component(0, 12), (0, False))
 
 
 class Update(unittest.TestCase):
