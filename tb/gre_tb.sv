@@ -1,0 +1,1042 @@
+`timescale 1ns/1ps
+
+module gre_tb;
+
+  localparam int MEMORY_WORDS = 1 << 18;
+  localparam real ING_PERIOD = 2.0345;
+  localparam real MIN_RESET = 24.0;
+  localparam real EDGE_MARGIN = 0.03;
+  localparam real DRIVE_DELAY = 0.01;
+  localparam int BARRIER_IDLE_CYCLES = 256;
+  localparam int STALL_LIMIT = 5000;
+  localparam int MAX_CYCLES_PER_GROUP = 640;
+
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_BEAT = 8'h01;
+  localparam logic [7:0] OP_REQUEST = 8'h02;
+  localparam logic [7:0] OP_RESULT = 8'h03;
+  localparam logic [7:0] OP_BARRIER = 8'h04;
+  localparam logic [7:0] OP_CORE_RESET = 8'h05;
+  localparam logic [7:0] OP_INGEST_RESET = 8'h06;
+  localparam logic [7:0] OP_BOTH_RESETS = 8'h07;
+  localparam logic [7:0] OP_OPTIONAL = 8'h08;
+  localparam logic [7:0] OP_IDLE = 8'h09;
+
+  localparam int EXPECT_NONE = 0;
+  localparam int EXPECT_REQUIRED = 1;
+  localparam int EXPECT_OPTIONAL = 2;
+
+  typedef enum logic [2:0] {TAG_FREE, TAG_REQUIRED, TAG_OPTIONAL, TAG_DONE, TAG_DROPPED} tag_state_t;
+
+  class Random;
+    logic [63:0] state;
+
+    function new(int seed, int stream);
+      state = 64'(seed) * 64'h9E37_79B9_7F4A_7C15 + 64'(stream) * 64'hBF58_476D_1CE4_E5B9 + 64'h94D0_49BB_1331_11EB;
+      if (state == 0)
+        state = 1;
+      repeat (8) void'(bits());
+    endfunction
+
+    function logic [63:0] bits();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state;
+    endfunction
+
+    function int below(int count);
+      return int'(bits() % 64'(count));
+    endfunction
+
+    function int range(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+
+    function real fraction();
+      return real'(bits() >> 11) / 9007199254740992.0;
+    endfunction
+  endclass
+
+  // ports
+  logic clk;
+  logic clk_ing;
+  logic rst_n;
+  logic rst_ing_n;
+  logic ing_valid;
+  logic ing_ready;
+  logic [8:0] ing_addr;
+  logic [127:0] ing_data;
+  logic req_valid;
+  logic req_ready;
+  logic [63:0] req_data;
+  logic res_valid;
+  logic res_ready;
+  logic [63:0] res_data;
+  logic test_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  gre dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clk_ing   (clk_ing),
+    .rst_ing_n (rst_ing_n),
+    .ing_valid (ing_valid),
+    .ing_ready (ing_ready),
+    .ing_addr  (ing_addr),
+    .ing_data  (ing_data),
+    .req_valid (req_valid),
+    .req_ready (req_ready),
+    .req_data  (req_data),
+    .res_valid (res_valid),
+    .res_ready (res_ready),
+    .res_data  (res_data),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // run settings
+  string test_name;
+  string case_path;
+  int seed;
+  real clk_period;
+  real clk_start;
+  real ing_start;
+  bit light_traffic;
+  int ing_gap_percent;
+  int ing_gap_max;
+  int req_gap_percent;
+  int req_gap_max;
+  int ready_percent;
+  int long_stretch_rate;
+  int long_stretch_max;
+
+  Random rng_setup;
+  Random rng_ingest;
+  Random rng_request;
+  Random rng_result;
+  Random rng_reset;
+
+  // case contents
+  logic [127:0] case_memory [MEMORY_WORDS];
+  int record_count;
+  int segment_count;
+  logic [7:0] segment_op [$];
+  int ing_first [$];
+  int ing_last [$];
+  int req_first [$];
+  int req_last [$];
+  int ing_items [$];
+  int req_items [$];
+  int req_expect_kind [$];
+  logic [63:0] req_expect_word [$];
+  int beat_total;
+  int group_total;
+  int reset_total;
+  longint idle_total;
+
+  // progress between sequencer and drivers
+  int ing_open;
+  int req_open;
+  int ing_done;
+  int req_done;
+  bit ing_cut [];
+  int beats_in_segment;
+  bit first_after_reset_ing;
+  bit first_after_reset_req;
+  bit idle_active;
+  bit drain_mode;
+  realtime last_beat_time;
+
+  // expected results
+  tag_state_t tag_state [256];
+  logic [63:0] tag_word [256];
+  int tag_run [256];
+  int tag_position [256];
+  int live_required;
+  int live_optional;
+  int results_taken;
+  int beats_taken;
+  int requests_taken;
+  int run_id;
+  int run_position;
+  int figure_run [$];
+  real figure_time [$];
+
+  // monitor state
+  bit armed;
+  int fail_count;
+  int stall_cycles;
+  bit core_fell;
+  bit core_fell_ing;
+  bit ing_fell;
+  bit ing_fell_since_sample;
+  int core_rise_edges;
+  int ing_rise_edges;
+  int core_low_ing_edges;
+  bit res_held;
+  logic [63:0] res_held_data;
+  real res_present_time;
+  bit req_held;
+  logic [63:0] req_held_data;
+  bit ing_held;
+  logic [136:0] ing_held_data;
+  bit have_after_sample;
+  bit ing_taken;
+  bit req_taken;
+  logic ing_ready_after;
+
+  task automatic finish_run();
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", fail_count);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(string message);
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    fail_count++;
+    if (fail_count == 1) begin
+      fork
+        begin
+          #(200 * clk_period);
+          finish_run();
+        end
+      join_none
+    end
+    if (fail_count >= 10)
+      finish_run();
+  endtask
+
+  task automatic case_error(string message);
+    $display("BENCH FAIL %s: %s", case_path, message);
+    fail_count++;
+    finish_run();
+  endtask
+
+  function automatic logic [7:0] record_op(int record);
+    return case_memory[4 * record][7:0];
+  endfunction
+
+  function automatic logic [127:0] record_address(int record);
+    return case_memory[4 * record + 1];
+  endfunction
+
+  function automatic logic [127:0] record_data(int record);
+    return case_memory[4 * record + 2];
+  endfunction
+
+  function automatic logic [63:0] record_word(int record);
+    return case_memory[4 * record + 3][63:0];
+  endfunction
+
+  function automatic real edge_distance(real when, real start, real period);
+    real position;
+    real phase;
+    position = (when - start) / period;
+    phase = position - $floor(position);
+    return (phase < 0.5 ? phase : 1.0 - phase) * period;
+  endfunction
+
+  function automatic bit near_edge(real when);
+    return edge_distance(when, clk_start, clk_period) < EDGE_MARGIN
+        || edge_distance(when, ing_start, ING_PERIOD) < EDGE_MARGIN;
+  endfunction
+
+  // case loading
+  task automatic load_case();
+    int file;
+    int ing_start_index;
+    int req_start_index;
+    int last_group;
+    logic [7:0] op;
+    logic [63:0] word;
+
+    case_path = {"tests/cases/", test_name, ".hex"};
+    file = $fopen(case_path, "r");
+    if (file == 0)
+      case_error("cannot open the case file");
+    $fclose(file);
+    for (int i = 0; i < MEMORY_WORDS; i++)
+      case_memory[i] = '1;
+    $readmemh(case_path, case_memory);
+
+    ing_start_index = 0;
+    req_start_index = 0;
+    last_group = -1;
+    record_count = 0;
+    for (int record = 0; record < MEMORY_WORDS / 4; record++) begin
+      op = record_op(record);
+      if (case_memory[4 * record][127:8] != 0)
+        case_error($sformatf("record %0d has no valid operation", record));
+      record_count++;
+      case (op)
+        OP_BEAT: begin
+          if (record_address(record) > 511)
+            case_error($sformatf("record %0d: beat address out of range", record));
+          ing_items.push_back(record);
+          beat_total++;
+        end
+        OP_REQUEST, OP_IDLE: begin
+          req_items.push_back(record);
+          req_expect_kind.push_back(EXPECT_NONE);
+          req_expect_word.push_back('0);
+          if (op == OP_REQUEST && record_word(record)[63:62] == 2'b00) begin
+            last_group = req_items.size() - 1;
+            group_total++;
+          end
+          if (op == OP_IDLE)
+            idle_total += longint'(record_address(record));
+        end
+        OP_RESULT, OP_OPTIONAL: begin
+          if (last_group < 0 || req_expect_kind[last_group] != EXPECT_NONE)
+            case_error($sformatf("record %0d: result without its group request", record));
+          word = record_word(record);
+          if (word[39:32] != record_word(req_items[last_group])[55:48]
+              || word[42:40] != record_word(req_items[last_group])[42:40])
+            case_error($sformatf("record %0d: tag or size differs from the request", record));
+          req_expect_kind[last_group] = (op == OP_RESULT) ? EXPECT_REQUIRED : EXPECT_OPTIONAL;
+          req_expect_word[last_group] = word;
+        end
+        OP_END, OP_BARRIER, OP_CORE_RESET, OP_INGEST_RESET, OP_BOTH_RESETS: begin
+          segment_op.push_back(op);
+          ing_first.push_back(ing_start_index);
+          ing_last.push_back(ing_items.size());
+          req_first.push_back(req_start_index);
+          req_last.push_back(req_items.size());
+          ing_start_index = ing_items.size();
+          req_start_index = req_items.size();
+          if (op != OP_END && op != OP_BARRIER)
+            reset_total++;
+        end
+        default:
+          case_error($sformatf("record %0d: unknown operation %02x", record, op));
+      endcase
+      if (op == OP_END)
+        break;
+    end
+    if (segment_op.size() == 0 || segment_op[segment_op.size() - 1] != OP_END)
+      case_error("no end record");
+
+    for (int i = 0; i < req_items.size(); i++) begin
+      if (record_op(req_items[i]) == OP_REQUEST && record_word(req_items[i])[63:62] == 2'b00
+          && req_expect_kind[i] == EXPECT_NONE)
+        case_error($sformatf("record %0d: group request without an expected result", req_items[i]));
+    end
+
+    segment_count = segment_op.size();
+    ing_cut = new[segment_count];
+  endtask
+
+  // clocks
+  task automatic run_clock();
+    real half;
+    longint count;
+    half = clk_period / 2.0;
+    count = 0;
+    #(clk_start);
+    forever begin
+      clk = ~clk;
+      count++;
+      #(clk_start + count * half - $realtime);
+    end
+  endtask
+
+  task automatic run_ingest_clock();
+    real half;
+    longint count;
+    half = ING_PERIOD / 2.0;
+    count = 0;
+    #(ing_start);
+    forever begin
+      clk_ing = ~clk_ing;
+      count++;
+      #(ing_start + count * half - $realtime);
+    end
+  endtask
+
+  // inputs change 10 ps after the edge, because flops behind clock gates see the edge a delta
+  // later in zero-delay simulation and would take a value driven on the edge itself
+  task automatic next_clk_edge();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic next_ing_edge();
+    @(posedge clk_ing);
+    #(DRIVE_DELAY);
+  endtask
+
+  // ingest driver
+  task automatic ingest_driver();
+    int record;
+    for (int s = 0; s < segment_count; s++) begin
+      while (ing_open <= s)
+        next_ing_edge();
+      beats_in_segment = 0;
+      for (int i = ing_first[s]; i < ing_last[s]; i++) begin
+        if (ing_cut[s])
+          break;
+        record = ing_items[i];
+
+        if (!(i == ing_first[s] && first_after_reset_ing) && rng_ingest.chance(ing_gap_percent)) begin
+          repeat (rng_ingest.range(1, ing_gap_max)) begin
+            next_ing_edge();
+            if (ing_cut[s])
+              break;
+          end
+          if (ing_cut[s])
+            break;
+        end
+
+        ing_valid <= 1'b1;
+        ing_addr <= record_address(record)[8:0];
+        ing_data <= record_data(record);
+        forever begin
+          next_ing_edge();
+          if (ing_taken) begin
+            beats_in_segment++;
+            break;
+          end
+          if (ing_cut[s])
+            break;
+        end
+        ing_valid <= 1'b0;
+        ing_addr <= rng_ingest.bits()[8:0];
+        ing_data <= {rng_ingest.bits(), rng_ingest.bits()};
+      end
+      ing_done = s + 1;
+    end
+  endtask
+
+  // request driver
+  task automatic register_group(int item);
+    logic [63:0] word;
+    logic [7:0] tag;
+    word = record_word(req_items[item]);
+    tag = word[55:48];
+    if (tag_state[tag] == TAG_REQUIRED || tag_state[tag] == TAG_OPTIONAL)
+      case_error($sformatf("record %0d: tag %02x reused while its result is outstanding", req_items[item], tag));
+
+    if (word[42:40] == 3'd7) begin
+      tag_run[tag] = run_id;
+      tag_position[tag] = run_position;
+      run_position++;
+    end else begin
+      tag_run[tag] = -1;
+      tag_position[tag] = -1;
+      run_id++;
+      run_position = 0;
+    end
+
+    tag_word[tag] = req_expect_word[item];
+    if (req_expect_kind[item] == EXPECT_REQUIRED) begin
+      tag_state[tag] = TAG_REQUIRED;
+      live_required++;
+    end else begin
+      tag_state[tag] = TAG_OPTIONAL;
+      live_optional++;
+    end
+  endtask
+
+  task automatic request_driver();
+    int record;
+    logic [63:0] word;
+    for (int s = 0; s < segment_count; s++) begin
+      while (req_open <= s)
+        next_clk_edge();
+      for (int i = req_first[s]; i < req_last[s]; i++) begin
+        record = req_items[i];
+
+        if (record_op(record) == OP_IDLE) begin
+          run_id++;
+          run_position = 0;
+          idle_active = 1'b1;
+          repeat (int'(record_address(record))) next_clk_edge();
+          idle_active = 1'b0;
+          continue;
+        end
+
+        if (!(i == req_first[s] && first_after_reset_req) && rng_request.chance(req_gap_percent))
+          repeat (rng_request.range(1, req_gap_max)) next_clk_edge();
+
+        word = record_word(record);
+        if (word[63:62] == 2'b00)
+          register_group(i);
+        req_valid <= 1'b1;
+        req_data <= word;
+        do
+          next_clk_edge();
+        while (!req_taken);
+        req_valid <= 1'b0;
+        req_data <= rng_request.bits();
+      end
+      req_done = s + 1;
+    end
+  endtask
+
+  // result backpressure
+  task automatic result_ready_driver();
+    int stretch;
+    stretch = 0;
+    forever begin
+      next_clk_edge();
+      scan_in <= rng_result.bits()[7:0];
+      if (drain_mode) begin
+        res_ready <= 1'b1;
+      end else if (stretch > 0) begin
+        res_ready <= 1'b0;
+        stretch--;
+      end else if (rng_result.below(10000) < long_stretch_rate) begin
+        stretch = rng_result.range(100, long_stretch_max);
+        res_ready <= 1'b0;
+      end else begin
+        res_ready <= rng_result.chance(ready_percent);
+      end
+    end
+  endtask
+
+  // result matching
+  task automatic take_result(logic [63:0] word, real present_time);
+    logic [7:0] tag;
+    tag = word[39:32];
+    case (tag_state[tag])
+      TAG_REQUIRED, TAG_OPTIONAL: begin
+        if (word !== tag_word[tag])
+          fail($sformatf("tag %02x: result %016x, expected %016x", tag, word, tag_word[tag]));
+        if (tag_state[tag] == TAG_REQUIRED)
+          live_required--;
+        else
+          live_optional--;
+        tag_state[tag] = TAG_DONE;
+        if (tag_position[tag] >= 2) begin
+          figure_run.push_back(tag_run[tag]);
+          figure_time.push_back(present_time);
+        end
+      end
+      TAG_DONE:
+        fail($sformatf("second result for tag %02x: %016x", tag, word));
+      TAG_DROPPED:
+        fail($sformatf("optional result of tag %02x arrived after the core reset: %016x", tag, word));
+      default:
+        fail($sformatf("unexpected result %016x, no group with tag %02x is outstanding", word, tag));
+    endcase
+    results_taken++;
+  endtask
+
+  // core clock checks
+  always @(negedge rst_n) begin
+    core_fell = 1'b1;
+    core_rise_edges = -1;
+    core_fell_ing = 1'b1;
+    core_low_ing_edges = 0;
+  end
+
+  always @(negedge rst_ing_n) begin
+    ing_fell = 1'b1;
+    ing_rise_edges = -1;
+    ing_fell_since_sample = 1'b1;
+  end
+
+  always @(posedge rst_n) begin
+    core_rise_edges = 0;
+    ing_rise_edges = 0;
+  end
+
+  always @(posedge rst_ing_n)
+    ing_rise_edges = 0;
+
+  always @(posedge clk) begin
+    bit in_reset;
+    req_taken = req_valid && req_ready;
+    in_reset = !rst_n || core_fell;
+    core_fell = 1'b0;
+    if (armed) begin
+      if ($isunknown({req_ready, res_valid}))
+        fail("req_ready or res_valid unknown");
+
+      if (in_reset) begin
+        if (req_ready)
+          fail("req_ready high in a clk cycle with rst_n low");
+        if (res_valid)
+          fail("res_valid high in a clk cycle with rst_n low");
+        res_held = 1'b0;
+        req_held = 1'b0;
+      end else begin
+        if (core_rise_edges >= 0) begin
+          core_rise_edges++;
+          if (core_rise_edges <= 2 && (req_ready || res_valid)) begin
+            fail($sformatf("req_ready or res_valid high in clk cycle %0d after rst_n rose", core_rise_edges));
+          end else if (req_ready) begin
+            core_rise_edges = -1;
+          end else if (core_rise_edges > 32) begin
+            fail("req_ready still low 32 clk cycles after rst_n rose");
+            core_rise_edges = -1;
+          end
+        end
+
+        if (res_held) begin
+          if (!res_valid)
+            fail("res_valid fell before the result was taken");
+          else if (res_data !== res_held_data)
+            fail($sformatf("res_data changed from %016x to %016x while held", res_held_data, res_data));
+        end
+        if (res_valid && !res_held)
+          res_present_time = $realtime;
+        if (res_valid && res_ready) begin
+          take_result(res_data, res_present_time);
+          stall_cycles = 0;
+        end
+        res_held = res_valid && !res_ready;
+        res_held_data = res_data;
+
+        if (req_held && (req_valid !== 1'b1 || req_data !== req_held_data))
+          fail("request source dropped valid or changed data before the transfer");
+        if (req_valid && req_ready) begin
+          requests_taken++;
+          stall_cycles = 0;
+        end
+        req_held = req_valid && !req_ready;
+        req_held_data = req_data;
+      end
+
+      if (res_ready && !idle_active && (live_required + live_optional > 0 || req_valid || ing_valid))
+        stall_cycles++;
+      if (stall_cycles > STALL_LIMIT) begin
+        fail($sformatf("watchdog: no transfer for %0d clk cycles, %0d required and %0d optional results outstanding",
+                       stall_cycles, live_required, live_optional));
+        finish_run();
+      end
+    end
+  end
+
+  // ingest clock checks
+  always @(posedge clk_ing) begin
+    bit in_reset;
+    bit core_low;
+    ing_taken = ing_valid && ing_ready;
+    in_reset = !rst_ing_n || ing_fell;
+    ing_fell = 1'b0;
+    core_low = !rst_n || core_fell_ing;
+    core_fell_ing = 1'b0;
+    if (core_low)
+      core_low_ing_edges++;
+    if (armed) begin
+      if ($isunknown(ing_ready))
+        fail("ing_ready unknown");
+      if (in_reset && ing_ready)
+        fail("ing_ready high in a clk_ing cycle with rst_ing_n low");
+      if (core_low && core_low_ing_edges > 3 && ing_ready)
+        fail($sformatf("ing_ready high at clk_ing edge %0d after rst_n fell", core_low_ing_edges));
+
+      if (ing_rise_edges >= 0 && rst_n && rst_ing_n) begin
+        ing_rise_edges++;
+        if (ing_rise_edges <= 3 && ing_ready) begin
+          fail($sformatf("ing_ready high in clk_ing cycle %0d after reset release", ing_rise_edges));
+        end else if (ing_ready) begin
+          ing_rise_edges = -1;
+        end else if (ing_rise_edges > 10) begin
+          fail("ing_ready still low 10 clk_ing cycles after reset release");
+          ing_rise_edges = -1;
+        end
+      end
+
+      // ing_ready is a clk_ing register, so it may change between edges only when rst_ing_n falls
+      if (have_after_sample && !ing_fell_since_sample && ing_ready !== ing_ready_after)
+        fail("ing_ready changed between clk_ing edges");
+
+      if (in_reset || core_low) begin
+        ing_held = 1'b0;
+      end else begin
+        if (ing_held && (ing_valid !== 1'b1 || {ing_addr, ing_data} !== ing_held_data))
+          fail("ingest source dropped valid or changed data before the transfer");
+        ing_held = ing_valid && !ing_ready;
+        ing_held_data = {ing_addr, ing_data};
+      end
+      if (ing_valid && ing_ready && !in_reset) begin
+        beats_taken++;
+        last_beat_time = $realtime;
+        stall_cycles = 0;
+      end
+    end
+  end
+
+  always @(posedge clk_ing) begin
+    #(EDGE_MARGIN);
+    ing_ready_after = ing_ready;
+    have_after_sample = armed;
+    ing_fell_since_sample = 1'b0;
+  end
+
+  // resets
+  function automatic real reset_length();
+    if (rng_reset.chance(40))
+      return MIN_RESET;
+    return MIN_RESET + 40.0 * rng_reset.fraction();
+  endfunction
+
+  task automatic drop_optional_results();
+    for (int tag = 0; tag < 256; tag++) begin
+      if (tag_state[tag] == TAG_OPTIONAL) begin
+        tag_state[tag] = TAG_DROPPED;
+        live_optional--;
+      end
+    end
+  endtask
+
+  task automatic apply_reset(logic [7:0] op, int segment);
+    bit core;
+    bit ingest;
+    int target;
+    real core_length;
+    real ing_length;
+    real assert_time;
+    real period;
+
+    core = (op != OP_INGEST_RESET);
+    ingest = (op != OP_CORE_RESET);
+
+    while (req_done <= segment)
+      @(posedge clk);
+
+    // wait for required results first, because a core reset would drop them
+    if (core) begin
+      while (live_required > 0)
+        @(posedge clk);
+    end
+
+    // moment of assertion
+    if (ing_done <= segment && rng_reset.chance(70)) begin
+      target = rng_reset.range(0, ing_last[segment] - ing_first[segment]);
+      while (ing_done <= segment && beats_in_segment < target)
+        @(posedge clk_ing);
+      repeat (rng_reset.range(0, 6)) @(posedge clk_ing);
+    end else begin
+      case (rng_reset.below(3))
+        0: repeat (rng_reset.range(0, 20)) @(posedge clk);
+        1: repeat (rng_reset.range(20, 300)) @(posedge clk);
+        default: repeat (rng_reset.range(300, 1500)) @(posedge clk);
+      endcase
+    end
+
+    core_length = reset_length();
+    ing_length = (op == OP_BOTH_RESETS && rng_reset.chance(50)) ? core_length : reset_length();
+
+    // phase within the cycle, away from any edge at assertion and release
+    if (core) begin
+      @(posedge clk);
+      period = clk_period;
+    end else begin
+      @(posedge clk_ing);
+      period = ING_PERIOD;
+    end
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      assert_time = $realtime + period * (0.02 + 0.96 * rng_reset.fraction());
+      if (!near_edge(assert_time)
+          && !(core && near_edge(assert_time + core_length))
+          && !(ingest && near_edge(assert_time + ing_length)))
+        break;
+    end
+    #(assert_time - $realtime);
+
+    if (core) begin
+      rst_n = 1'b0;
+      drop_optional_results();
+    end
+    if (ingest)
+      rst_ing_n = 1'b0;
+    ing_cut[segment] = 1'b1;
+
+    // the next accesses wait with valid high until the ports reopen
+    repeat (5) @(posedge clk_ing);
+    while (ing_done <= segment)
+      @(posedge clk_ing);
+    run_id++;
+    run_position = 0;
+    first_after_reset_ing = 1'b1;
+    first_after_reset_req = core;
+    ing_open = segment + 2;
+    req_open = segment + 2;
+
+    fork
+      if (core) begin
+        #(assert_time + core_length - $realtime);
+        rst_n = 1'b1;
+      end
+      if (ingest) begin
+        #(assert_time + ing_length - $realtime);
+        rst_ing_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic initial_reset();
+    real assert_time;
+    real core_length;
+    real ing_length;
+    assert_time = 0.5 + 2.0 * rng_reset.fraction();
+    core_length = reset_length() + 20.0 * rng_reset.fraction();
+    ing_length = reset_length();
+    #(assert_time);
+    rst_n = 1'b0;
+    rst_ing_n = 1'b0;
+    armed = 1'b1;
+    repeat (5) @(posedge clk_ing);
+    first_after_reset_ing = 1'b1;
+    first_after_reset_req = 1'b1;
+    ing_open = 1;
+    req_open = 1;
+    fork
+      begin
+        #(assert_time + core_length - $realtime);
+        rst_n = 1'b1;
+      end
+      begin
+        #(assert_time + ing_length - $realtime);
+        rst_ing_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic barrier(int segment);
+    while (req_done <= segment || ing_done <= segment)
+      @(posedge clk);
+    while (live_required + live_optional > 0)
+      @(posedge clk);
+    while ($realtime - last_beat_time < BARRIER_IDLE_CYCLES * clk_period)
+      @(posedge clk);
+  endtask
+
+  // throughput
+  task automatic report_throughput();
+    int best_run;
+    int best_count;
+    int count;
+    int steps;
+    real t [$];
+    real total;
+    real cycles;
+
+    best_run = -1;
+    best_count = 0;
+    foreach (figure_run[i]) begin
+      count = 0;
+      foreach (figure_run[j])
+        if (figure_run[j] == figure_run[i])
+          count++;
+      if (count > best_count) begin
+        best_count = count;
+        best_run = figure_run[i];
+      end
+    end
+    foreach (figure_run[i])
+      if (figure_run[i] == best_run)
+        t.push_back(figure_time[i]);
+
+    if (t.size() < 9) begin
+      fail($sformatf("only %0d eight-member results with both contexts busy, 9 needed", t.size()));
+      return;
+    end
+    steps = (t.size() - 1) / 2;
+    total = 0.0;
+    for (int n = 0; n + 2 * steps < t.size(); n++)
+      total += (t[n + 2 * steps] - t[n]) / (2.0 * steps);
+    cycles = total / (t.size() - 2 * steps) / clk_period;
+    $display("throughput over %0d results, m = %0d", t.size(), steps);
+    $display("FIGURE cycles_per_group %0.1f", cycles);
+    if (cycles > MAX_CYCLES_PER_GROUP)
+      fail($sformatf("%0.1f cycles per group, above %0d", cycles, MAX_CYCLES_PER_GROUP));
+  endtask
+
+  // main sequence
+  initial begin
+    real limit;
+
+    clk = 1'b0;
+    clk_ing = 1'b0;
+    rst_n = 1'b1;
+    rst_ing_n = 1'b1;
+    ing_valid = 1'b0;
+    ing_addr = '0;
+    ing_data = '0;
+    req_valid = 1'b0;
+    req_data = '0;
+    res_ready = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    ing_open = 0;
+    req_open = 0;
+    ing_done = 0;
+    req_done = 0;
+    beats_in_segment = 0;
+    first_after_reset_ing = 1'b0;
+    first_after_reset_req = 1'b0;
+    idle_active = 1'b0;
+    drain_mode = 1'b0;
+    last_beat_time = 0.0;
+    live_required = 0;
+    live_optional = 0;
+    results_taken = 0;
+    beats_taken = 0;
+    requests_taken = 0;
+    run_id = 0;
+    run_position = 0;
+    armed = 1'b0;
+    fail_count = 0;
+    stall_cycles = 0;
+    core_fell = 1'b0;
+    core_fell_ing = 1'b0;
+    ing_fell = 1'b0;
+    ing_fell_since_sample = 1'b0;
+    core_rise_edges = -1;
+    ing_rise_edges = -1;
+    core_low_ing_edges = 0;
+    res_held = 1'b0;
+    res_held_data = '0;
+    res_present_time = 0.0;
+    req_held = 1'b0;
+    req_held_data = '0;
+    ing_held = 1'b0;
+    ing_held_data = '0;
+    have_after_sample = 1'b0;
+    ing_taken = 1'b0;
+    req_taken = 1'b0;
+    ing_ready_after = 1'b0;
+    record_count = 0;
+    beat_total = 0;
+    group_total = 0;
+    reset_total = 0;
+    idle_total = 0;
+    for (int tag = 0; tag < 256; tag++) begin
+      tag_state[tag] = TAG_FREE;
+      tag_word[tag] = '0;
+      tag_run[tag] = -1;
+      tag_position[tag] = -1;
+    end
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 1.25;
+
+    rng_setup = new(seed, 0);
+    rng_ingest = new(seed, 1);
+    rng_request = new(seed, 2);
+    rng_result = new(seed, 3);
+    rng_reset = new(seed, 4);
+
+    // clock phases from the seed
+    clk_start = 0.1 + clk_period * rng_setup.fraction();
+    ing_start = 0.1 + ING_PERIOD * rng_setup.fraction();
+
+    // traffic shape
+    light_traffic = (test_name == "workload" || test_name == "offset");
+    if (light_traffic) begin
+      ing_gap_percent = rng_setup.range(0, 10);
+      ing_gap_max = 3;
+      req_gap_percent = rng_setup.range(0, 10);
+      req_gap_max = 4;
+      ready_percent = rng_setup.range(90, 100);
+      long_stretch_rate = 0;
+      long_stretch_max = 100;
+    end else begin
+      case (rng_setup.below(4))
+        0: ing_gap_percent = 0;
+        1: ing_gap_percent = 10;
+        2: ing_gap_percent = 30;
+        default: ing_gap_percent = 60;
+      endcase
+      ing_gap_max = rng_setup.range(1, 8);
+      case (rng_setup.below(3))
+        0: req_gap_percent = 0;
+        1: req_gap_percent = 15;
+        default: req_gap_percent = 40;
+      endcase
+      req_gap_max = rng_setup.range(1, 12);
+      case (rng_setup.below(4))
+        0: ready_percent = 100;
+        1: ready_percent = 80;
+        2: ready_percent = 50;
+        default: ready_percent = 25;
+      endcase
+      long_stretch_rate = 2 + rng_setup.below(4);
+      long_stretch_max = rng_setup.range(300, 2000);
+    end
+
+    load_case();
+    $display("case %s: %0d records, %0d beats, %0d groups, %0d resets, seed %0d, clk %0.4f ns",
+             case_path, record_count, beat_total, group_total, reset_total, seed, clk_period);
+    $display("phases: clk %0.3f ns, clk_ing %0.3f ns; gaps: ingest %0d%%, request %0d%%; res_ready %0d%%, long stretches %0d",
+             clk_start, ing_start, ing_gap_percent, req_gap_percent, ready_percent, long_stretch_rate);
+
+    // watchdog on the whole run
+    limit = 2000.0 + 12.0 * beat_total + clk_period * (1800.0 * group_total + real'(idle_total)
+            + 3000.0 * (segment_count + reset_total));
+    if (!light_traffic)
+      limit = limit * 3.0;
+    fork
+      begin
+        #(limit);
+        fail($sformatf("watchdog: run exceeded %0.0f ns", limit));
+        finish_run();
+      end
+    join_none
+
+    fork
+      run_clock();
+      run_ingest_clock();
+      result_ready_driver();
+      ingest_driver();
+      request_driver();
+    join_none
+
+    initial_reset();
+
+    for (int s = 0; s < segment_count; s++) begin
+      case (segment_op[s])
+        OP_BARRIER: begin
+          barrier(s);
+          for (int tag = 0; tag < 256; tag++)
+            tag_state[tag] = TAG_FREE;
+          run_id++;
+          run_position = 0;
+          first_after_reset_ing = 1'b0;
+          first_after_reset_req = 1'b0;
+          ing_open = s + 2;
+          req_open = s + 2;
+        end
+        OP_END: begin
+          barrier(s);
+        end
+        default: begin
+          apply_reset(segment_op[s], s);
+        end
+      endcase
+    end
+
+    // late or extra results
+    drain_mode = 1'b1;
+    repeat (1500) @(posedge clk);
+    if (live_required + live_optional != 0)
+      fail($sformatf("%0d required and %0d optional results never arrived", live_required, live_optional));
+
+    $display("taken: %0d beats, %0d requests, %0d results", beats_taken, requests_taken, results_taken);
+    if (light_traffic)
+      report_throughput();
+    finish_run();
+  end
+
+endmodule
