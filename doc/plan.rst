@@ -55,7 +55,7 @@ passes 1 and 2, and so on up to member K pass K. In pass p of member k:
   previous pass, and the new v is written back.
 - For p < k the lanes accumulate conj(q(p)) v over the 64 antennas. At the end
   of the pass the reduction turns the sum into the coefficient c(p).
-- For p = k the lanes accumulate |v|^2, which is the member's residual
+- For p = k the lanes accumulate ``|v|^2``, which is the member's residual
   energy, and v is written as basis vector q(k).
 
 In cycle t of a pass (t = 0 to 15), lane l handles antenna 4t + l. A context
@@ -115,7 +115,7 @@ Coefficient
      mantissa is NX = floor(AX x 2^(t-26)) (13-bit signed), with the
      sum's exponent 26 - t.
   2. PX = NX x r (25-bit signed).
-  3. s = 15 if the larger of |PI| and |PQ| is at least 2^23, else 14. The
+  3. s = 15 if the larger of ``|PI|`` and ``|PQ|`` is at least 2^23, else 14. The
      quantized mantissa is qX = PX >> s (10-bit signed).
   4. The coefficient exponent is ce = s + 14 - t - k, and the update shift is
      h = -ce.
@@ -227,27 +227,42 @@ rests on them is an estimate.
 Units
 -----
 
-The cell counts in this table are the plan's estimates, replaced by the first
-synthesis (see Cell count).
+The first column of counts is the estimate made before the RTL, and the
+second the first synthesis of the whole RTL (ASAP7, LVT, before scan and the
+clock tree).
 
-======================  =============================================  ========
-Module                  Function                                       Planned
-======================  =============================================  ========
-``gre_lane`` x 4        normalize, update multiplier, subtract,        8,500
-                        projection multiplier, accumulator, residual
+======================  =============================================  ========  ==========
+Module                  Function                                       Planned   Synthesis
+======================  =============================================  ========  ==========
+``gre_lane`` x 4        normalize, update multiplier, subtract,        8,500     17,633 to
+                        projection multiplier, accumulator, residual             17,866 each
                         word packing
-``gre_reduce``          lane sum, normalization, reciprocal product,   4,000
+``gre_reduce``          lane sum, normalization, reciprocal product,   4,000     6,279
                         quantizer, broadcast, reciprocal store
-``gre_recip``           exact reciprocal of a basis energy             1,500
-``gre_rate``            S x E, log2 by leading one and table, score    2,500
-``gre_seq``             request decode, configuration, two contexts,   3,500
+``gre_recip``           exact reciprocal of a basis energy             1,500     1,074
+``gre_rate``            S x E, log2 by leading one and table, score    2,500     5,368
+``gre_seq``             request decode, configuration, two contexts,   3,500     2,749
                         slot schedule, SRAM addressing, result queue
-``gre_ingest``          asynchronous queue, exponents, channel writes  2,500
-wrappers                ``gre_sram_256x32``, ``gre_sram_256x128``,
+``gre_ingest``          asynchronous queue, exponents, channel writes  2,500     6,265
+wrappers                ``gre_sram_256x32``, ``gre_sram_256x128``,               in parents
                         ``gre_clock_gate``, ``gre_sync``,
                         ``gre_reset_sync``
-total                   logic before scan and the clock tree           48,000
-======================  =============================================  ========
+total                   logic before scan and the clock tree           48,000    92,998
+======================  =============================================  ========  ==========
+
+Cell count
+  The first synthesis gives 92,998 standard cells (11,424 um2), of which
+  10,116 are flip-flops (8 in the reset synchronizers) and 55 clock gates,
+  against the estimate of 48,000.
+  The planned size is corrected to about 93,000 cells before scan and the
+  tree. Almost all of the difference is in the lanes. Each lane holds four
+  10 x 16 update products and eight 16 x 8 projection partial products in
+  single pipeline stages, which the 1.25 ns period at SS needs, and the
+  synthesis maps their adders to parallel-prefix carry trees for the same
+  reason. The queue of ``gre_ingest`` alone holds 1,128 flip-flops. The
+  design is neither padded nor cut to meet the estimate. The sign-off limit
+  on the synthesized size is 1.5 times the specification's ceiling of
+  100,000 cells.
 
 The respin connects to nets that keep their names through synthesis:
 ``coef_oor_i`` and ``coef_oor_q`` (quantizer range flags), ``coef_i`` and
@@ -316,29 +331,54 @@ Floorplan
 Outline
   The outline is a rectangle 1.6 times as wide as high, at 46% starting
   utilization, counting synthesized standard cells and macros over the core.
-  The macros take 8 x 351.1 + 4 x 1404.5 = 8,427 um2. The outline is recomputed
-  from the first synthesis (see Cell count) and fixed at RTL freeze.
+  The first synthesis gives 11,424 um2 of cells, and the macros take
+  8 x 351.1 + 4 x 1404.5 = 8,427 um2, so the core needs 43,154 um2. Rounded to
+  the site and row grid it is 262.764 x 164.160 um (46.02%, aspect 1.6007),
+  inside a die of 267.084 x 168.480 um with a margin of 2.16 um, a common
+  multiple of the row height and the M4 pitch. The outline is fixed at RTL
+  freeze.
 
 Macros
   Macros may stand only in R0, MY, MX or R180, because the fins and gates of a
   FinFET layout run in one direction, so the residual SRAMs stand upright. Two
-  upright residual SRAMs (84 um) do not fit above one another in the core, so
-  they are staggered: RES0 and RES1 hang from the north edge and RES2 and RES3
-  stand on the south edge, with the south ones shifted along x so that no two
-  overlap. Each channel pair stands at a corner, CH0 and CH4 north-west, CH1
-  and CH5 north-east, CH2 and CH6 south-west, CH3 and CH7 south-east. Every
-  macro has its pin edge toward the core's center, and a halo keeps cells off
-  its edges.
+  upright residual SRAMs (84 um each) do not fit above one another in a core
+  164 um high, so they are staggered: RES0 and RES1 hang from the north edge
+  and RES2 and RES3 stand on the south edge, shifted along x so that no two
+  overlap. Each channel pair stands at a corner. Every macro has its pin edge
+  toward its lane and the center, with a pin channel of 10.8 um in front of
+  it, which leaves 6.48 um of rows between the halos for the hold buffers of
+  the SRAM inputs. Each macro is moved by whole rows until its pins lie on M4
+  tracks.
+
+  ======  =======================  ======  ================  =================
+  Macro   Instance                 Orient  Core x, y (um)    Lane
+  ======  =======================  ======  ================  =================
+  CH0     ``g_lane[0].u_chan0``    R180    0.000, 122.040    0, north-west
+  CH4     ``g_lane[0].u_chan1``    R180    19.170, 122.040   0, north-west
+  CH1     ``g_lane[1].u_chan0``    MX      254.394, 122.040  1, north-east
+  CH5     ``g_lane[1].u_chan1``    MX      235.224, 122.040  1, north-east
+  CH2     ``g_lane[2].u_chan0``    MY      0.000, 0.000      2, south-west
+  CH6     ``g_lane[2].u_chan1``    MY      19.170, 0.000     2, south-west
+  CH3     ``g_lane[3].u_chan0``    R0      254.394, 0.000    3, south-east
+  CH7     ``g_lane[3].u_chan1``    R0      235.224, 0.000    3, south-east
+  RES0    ``g_lane[0].u_resid``    R180    65.880, 78.840    0, north
+  RES1    ``g_lane[1].u_resid``    MX      180.144, 78.840   1, north
+  RES2    ``g_lane[2].u_resid``    MY      38.340, 0.000     2, south
+  RES3    ``g_lane[3].u_resid``    R0      207.684, 0.000    3, south
+  ======  =======================  ======  ================  =================
 
 Pins
-  Ingest pins are on the west edge between the corner macros, and the request,
-  result, clock, reset and test pins on the east edge.
+  The 141 ingest pins (``ing_*``, ``clk_ing`` and ``rst_ing_n``) are on the west
+  edge on M4 at a pitch of 0.48 um, between the corner macros (y from 47.7 to
+  120.6 um). The 152 request, result, clock, reset and test pins are on the
+  east edge on M4 at a pitch of 0.384 um (y from 49.8 to 118.5 um).
 
 Routing layers
   Signals use M1 to M7. M7 runs vertically, and a third of its tracks, in
   evenly spaced strips across the width, carry no project shape: routing
   blockages keep signals out and the M7 supply straps lie between the strips.
-  Macros obstruct M1 to M4, so M5 to M7 pass over them.
+  Of the 4,173 M7 tracks, strips of 116 tracks repeat every 347 tracks, which
+  reserves 33.4%. Macros obstruct M1 to M4, so M5 to M7 pass over them.
 
 Power grid
   M1 rails, M2 rails joined to them, M5 and M6 straps over the whole core and

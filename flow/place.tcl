@@ -1,0 +1,128 @@
+source [file join [file dirname [info script]] lib.tcl]
+
+read_db [file join $build_dir 4_scan.odb]
+read_libraries
+read_constraints [file join $project_dir constraints gre_func.sdc]
+set_wire_parasitics
+set block [ord::get_db_block]
+
+# constraint coverage
+if {![check_setup -verbose]} {
+    puts "Error: check_setup reports unclocked or unconstrained points"
+    exit 1
+}
+
+# The respin ties into these nets by name. Their drivers are dont_touch while the synthesis buffers go, so
+# that no removal merges a kept net into a neighbour and loses the name. A later resize or buffer keeps the
+# name at the driver, which the check at the end confirms.
+proc kept_nets {} {
+    set found {}
+    foreach pattern {coef_oor_i coef_oor_q coef_i[*] coef_q[*] *recip_clamp *recip_in_valid *res_load core_rst} {
+        set nets [get_nets -hierarchical $pattern]
+        if {![llength $nets]} {
+            puts "Error: kept net $pattern is missing"
+            exit 1
+        }
+        lappend found {*}$nets
+    }
+    return $found
+}
+
+set kept_drivers {}
+foreach net [kept_nets] {
+    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend kept_drivers [$iterm getInst]
+        }
+    }
+}
+foreach inst $kept_drivers {
+    $inst setDoNotTouch 1
+}
+remove_buffers
+foreach inst $kept_drivers {
+    $inst setDoNotTouch 0
+}
+
+# port buffers
+buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_L
+
+# test_mode and scan_en sit under case analysis, which buffer_ports skips.
+foreach port {test_mode scan_en} {
+    insert_buffer -net [get_nets $port] -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name ${port}_buffer
+}
+
+# global placement
+global_placement -timing_driven -density $place_density
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# setup repair at SS
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement
+optimize_mirroring
+global_connect
+estimate_parasitics -placement
+
+write_db [file join $build_dir 5_place.odb]
+
+# reports
+report_stage 5_place
+set channel [open [file join $report_dir 5_place_kept_nets.txt] w]
+foreach net [kept_nets] {
+    puts $channel "[get_full_name $net] [llength [get_pins -of_objects $net]] pins"
+}
+close $channel
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Blockages/Routing false} [file join $report_dir 5_place.png]
+
+# checks
+set failures {}
+if {[catch {check_placement -verbose} message]} {
+    lappend failures "placement: $message"
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[$inst getOrient] ni {R0 MY MX R180}} {
+        lappend failures "macro [$inst getName] stands in [$inst getOrient]"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend failures "macro [$inst getName] is [$inst getPlacementStatus]"
+    }
+    set box [$inst getBBox]
+    set core [$block getCoreArea]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend failures "macro [$inst getName] reaches outside the core"
+    }
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        lappend failures "power grid $net: $message"
+    }
+}
+set unpowered 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unpowered
+            if {$unpowered <= 10} {
+                puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+}
+if {$unpowered} {
+    lappend failures "$unpowered supply pins unconnected"
+}
+if {[llength $failures]} {
+    foreach failure $failures {
+        puts "Error: $failure"
+    }
+    exit 1
+}
