@@ -1,6 +1,11 @@
 BUILD ?= build/flow
 export BUILD
 
+# the installed flow's platform files and the kits
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 # abc hangs with a long TMPDIR or no TERM
 export TMPDIR := /tmp
 export TERM ?= dumb

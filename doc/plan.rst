@@ -234,24 +234,25 @@ clock tree).
 ======================  =============================================  ========  ==========
 Module                  Function                                       Planned   Synthesis
 ======================  =============================================  ========  ==========
-``gre_lane`` x 4        normalize, update multiplier, subtract,        8,500     17,633 to
-                        projection multiplier, accumulator, residual             17,866 each
+``gre_lane`` x 4        normalize, update multiplier, subtract,        8,500     17,842 to
+                        projection multiplier, accumulator, residual             17,917 each
                         word packing
-``gre_reduce``          lane sum, normalization, reciprocal product,   4,000     6,279
+``gre_reduce``          lane sum, normalization, reciprocal product,   4,000     6,257
                         quantizer, broadcast, reciprocal store
 ``gre_recip``           exact reciprocal of a basis energy             1,500     1,074
-``gre_rate``            S x E, log2 by leading one and table, score    2,500     5,368
-``gre_seq``             request decode, configuration, two contexts,   3,500     2,749
+``gre_rate``            S x E, log2 by leading one and table, score    2,500     5,372
+``gre_seq``             request decode, configuration, two contexts,   3,500     2,759
                         slot schedule, SRAM addressing, result queue
 ``gre_ingest``          asynchronous queue, exponents, channel writes  2,500     6,265
 wrappers                ``gre_sram_256x32``, ``gre_sram_256x128``,               in parents
                         ``gre_clock_gate``, ``gre_sync``,
                         ``gre_reset_sync``
-total                   logic before scan and the clock tree           48,000    92,998
+total                   logic before scan and the clock tree           48,000    93,352
 ======================  =============================================  ========  ==========
 
 Cell count
-  The first synthesis gives 92,998 standard cells (11,424 um2), of which
+  The synthesis of the current RTL gives 93,352 standard cells (11,476 um2),
+  of which
   10,116 are flip-flops (8 in the reset synchronizers) and 55 clock gates,
   against the estimate of 48,000.
   The planned size is corrected to about 93,000 cells before scan and the
@@ -331,12 +332,12 @@ Floorplan
 Outline
   The outline is a rectangle 1.6 times as wide as high, at 46% starting
   utilization, counting synthesized standard cells and macros over the core.
-  The first synthesis gives 11,424 um2 of cells, and the macros take
-  8 x 351.1 + 4 x 1404.5 = 8,427 um2, so the core needs 43,154 um2. Rounded to
-  the site and row grid it is 262.764 x 164.160 um (46.02%, aspect 1.6007),
-  inside a die of 267.084 x 168.480 um with a margin of 2.16 um, a common
-  multiple of the row height and the M4 pitch. The outline is fixed at RTL
-  freeze.
+  The synthesis gives 11,476 um2 of cells, and the macros take
+  8 x 351.1 + 4 x 1404.5 = 8,427 um2, so the core needs 43,267 um2. Rounded to
+  the site and row grid it is 263.088 x 164.430 um (46.01%, aspect 1.6000),
+  inside a die of 267.408 x 168.750 um with a margin of 2.16 um, a common
+  multiple of the row height and the M4 pitch. The floorplan script derives
+  the outline from each synthesis until RTL freeze, when it is fixed.
 
 Macros
   Macros may stand only in R0, MY, MX or R180, because the fins and gates of a
@@ -355,16 +356,16 @@ Macros
   ======  =======================  ======  ================  =================
   CH0     ``g_lane[0].u_chan0``    R180    0.000, 122.040    0, north-west
   CH4     ``g_lane[0].u_chan1``    R180    19.170, 122.040   0, north-west
-  CH1     ``g_lane[1].u_chan0``    MX      254.394, 122.040  1, north-east
-  CH5     ``g_lane[1].u_chan1``    MX      235.224, 122.040  1, north-east
+  CH1     ``g_lane[1].u_chan0``    MX      254.718, 122.040  1, north-east
+  CH5     ``g_lane[1].u_chan1``    MX      235.548, 122.040  1, north-east
   CH2     ``g_lane[2].u_chan0``    MY      0.000, 0.000      2, south-west
   CH6     ``g_lane[2].u_chan1``    MY      19.170, 0.000     2, south-west
-  CH3     ``g_lane[3].u_chan0``    R0      254.394, 0.000    3, south-east
-  CH7     ``g_lane[3].u_chan1``    R0      235.224, 0.000    3, south-east
+  CH3     ``g_lane[3].u_chan0``    R0      254.718, 0.000    3, south-east
+  CH7     ``g_lane[3].u_chan1``    R0      235.548, 0.000    3, south-east
   RES0    ``g_lane[0].u_resid``    R180    65.880, 78.840    0, north
-  RES1    ``g_lane[1].u_resid``    MX      180.144, 78.840   1, north
+  RES1    ``g_lane[1].u_resid``    MX      180.468, 78.840   1, north
   RES2    ``g_lane[2].u_resid``    MY      38.340, 0.000     2, south
-  RES3    ``g_lane[3].u_resid``    R0      207.684, 0.000    3, south
+  RES3    ``g_lane[3].u_resid``    R0      208.008, 0.000    3, south
   ======  =======================  ======  ================  =================
 
 Pins
@@ -377,8 +378,8 @@ Routing layers
   Signals use M1 to M7. M7 runs vertically, and a third of its tracks, in
   evenly spaced strips across the width, carry no project shape: routing
   blockages keep signals out and the M7 supply straps lie between the strips.
-  Of the 4,173 M7 tracks, strips of 116 tracks repeat every 347 tracks, which
-  reserves 33.4%. Macros obstruct M1 to M4, so M5 to M7 pass over them.
+  Of the 4,178 M7 tracks, strips of 117 tracks repeat every 348 tracks, which
+  reserves 33.6%. Macros obstruct M1 to M4, so M5 to M7 pass over them.
 
 Power grid
   M1 rails, M2 rails joined to them, M5 and M6 straps over the whole core and

@@ -1,0 +1,44 @@
+Runs
+====
+
+Every figure is at SS 0.63 V 100 C with 5% OCV and the specification's
+uncertainties, hold at FF. Placement figures use ideal clocks. Area is
+standard-cell area without fill, taps or decap. SRAM timing rests on the
+typical-only fakeram views, so every slack that involves an SRAM is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS clk / clk_ing (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - place-1
+     - before ad93a88
+     - global placement
+     - +56.7 / +853
+     - 0
+     - -14.5
+     - not routed
+     - not routed
+     - 88,324
+     - 12,068
+   * - place-2
+     - 6dcc127
+     - global placement
+     - +67.1 / +855
+     - 0
+     - -14.5
+     - not routed
+     - not routed
+     - 88,576
+     - 12,115
+
+Records: place (place-1 and place-2).
