@@ -22,7 +22,7 @@ COMMON := flow/settings.tcl flow/lib.tcl
 
 LOGS := $(BUILD)/logs
 
-.PHONY: all synth floorplan pdn scan place spares stitch ci ci-function ci-model ci-flow ci-early ci-floorplan-check clean FORCE
+.PHONY: all synth floorplan pdn scan place spares stitch ci ci-function ci-model ci-rtl ci-flow ci-early ci-floorplan-check clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -100,7 +100,7 @@ clean:
 # checks of every landing
 SIGNOFF ?= signoff
 
-ci: ci-model ci-function ci-flow ci-early
+ci: ci-model ci-rtl ci-function ci-flow ci-early
 
 # the committed cases must be what the generator writes, and each must replay through the model
 ci-model:
@@ -110,8 +110,14 @@ ci-model:
 	for case in build/ci/cases/*.hex; do cmp $$case tests/cases/$$(basename $$case) || exit 1; done
 	for case in tests/cases/*.hex; do python3 model/gre_model.py $$case > /dev/null || exit 1; done
 
+# elaboration stops on any LANES but 4; no control output is unknown after reset, and the check fails a broken copy
+ci-rtl:
+	tests/elab/lanes.sh
+	tests/xcheck/run.sh
+	tests/xcheck/run.sh --bad
+
 ci-function:
-	$(SIGNOFF) run signoff/gre.toml --only lock,design,bench,mutants --out build/ci/function
+	$(SIGNOFF) run signoff/gre.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 ci-early: $(BUILD)/5_place.odb
 	$(SIGNOFF) run signoff/gre.toml --early $(BUILD)/5_place.odb

@@ -43,8 +43,9 @@ test or run that covers the fix; "open" means that it has not run yet.
      - serious
      - Four reset synchronizers gating the ready and valid outputs, logic
        reset from one register after them, clock gates on during reset.
-     - Bench runs ``reset_core``, ``reset_ingest`` and ``reset_both``; the
-       four-state simulation from all-X (open).
+     - Bench runs ``reset_core``, ``reset_ingest`` and ``reset_both``, and a
+       test-mode reset in every run; the four-state simulation from all-X
+       (``tests/xcheck``). All pass.
    * - R4
      - Saturating raw upper bits needs 4W + 18 gates, over 30 for the W that
        small basis vectors need, and the spares would sit 45 to 68 um from a
@@ -67,15 +68,15 @@ test or run that covers the fix; "open" means that it has not run yet.
        loop cycles; six leave 5 loop cycles against the 6 needed.
      - moderate
      - LANES fixed at 4; elaboration stops on any other value.
-     - Elaboration with LANES = 3; ``FIGURE cycles_per_group`` of run
-       ``workload``.
+     - ``tests/elab/lanes.sh`` (LANES = 3, 5 and 6 stop elaboration);
+       ``FIGURE cycles_per_group`` of run ``workload`` gives 576.
    * - R7
      - Two contexts loaded together finish 16 cycles apart, so single result
        intervals alternate between 16 and 1136 cycles.
      - moderate
      - Throughput is the mean (t[n+2m] - t[n]) / 2m with m of at least 4; a
        second run starts the contexts at other offsets.
-     - Bench runs ``workload`` and ``offset``.
+     - Bench runs ``workload`` and ``offset``, both 576.
    * - R8
      - 756 spares are 1.5% of 50,000 cells, but hold buffers and the tree
        bring the count above 55,000, which leaves 1.36%.

@@ -364,6 +364,53 @@ def range_flag_sets(rng, count):
     return found
 
 
+def near_repeat_pairs(rng, bits):
+    """Search for channel pairs whose second member's residual energy has its leading one at each bit."""
+    found = {}
+    while len(found) < len(bits):
+        level = rng.randint(3, 12)
+        first = [(rng.randint(-(1 << level), (1 << level) - 1), rng.randint(-(1 << level), (1 << level) - 1))
+                 for _ in range(ANTENNAS)]
+        second = list(first)
+        for _ in range(rng.randint(1, 3)):
+            antenna = rng.randrange(ANTENNAS)
+            step = rng.choice((1, 1, 2, 3))
+            second[antenna] = (second[antenna][0] + rng.choice((-step, 0, step)),
+                               second[antenna][1] + rng.choice((-step, 0, step)))
+        pair = [first, second]
+        energy = score_group(pair, [channel_exponent(c) for c in pair], 0x8000, 20)["members"][1]["energy"]
+        bit = energy.bit_length() - 1
+        if bit in bits and bit not in found:
+            found[bit] = pair
+    return [found[bit] for bit in bits]
+
+
+def wrapped_channel(rng, bit):
+    """Quads 0 and 15 zero, the others small, for a load that writes quads 0 and 15 last.
+
+    The exponent then comes from the zero quads alone (n = 11), and the first pass
+    shifts component m to m x 2^11, so the energy is 2^22 times the sum of m^2.
+    """
+    components = 2 * 4 * (QUADS - 2)
+    target = 1.5 * 2.0 ** (bit - 22) / components
+    low = max(1, min(16, int(math.sqrt(target))))
+    while True:
+        values = [rng.choice((low, min(16, low + 1))) for _ in range(components)]
+        total = sum(value * value for value in values)
+        if (1 << (bit - 22)) <= total < (1 << (bit - 21)):
+            break
+    values = iter(rng.choice((-1, 1)) * value for value in values)
+    channel = [(0, 0)] * 4
+    for _ in range(4 * (QUADS - 2)):
+        channel.append((next(values), next(values)))
+    return channel + [(0, 0)] * 4
+
+
+def real_energy(detail, member):
+    figures = detail["members"][member]
+    return figures["energy"] * 2.0 ** (-2 * figures["n"])
+
+
 def case_extreme(case):
     rng = case.rng
 
@@ -436,6 +483,43 @@ def case_extreme(case):
     case.group([16])
     case.group([15, 16, 17])
     case.group([17, 15, 2, 16])
+    case.barrier()
+
+    # carry between the halves of the rate unit's increment: EM = 1,179,936 gives
+    # m16 = 36,873, and 36,873 x 455 = 2^24 - 1, which snr_shift 5 places on bits 16 to 39 of w
+    carry = [(1024, 362), (17, 5), (1, 1)] + [(0, 0)] * (ANTENNAS - 3)
+    case.load(25, carry)
+    case.barrier()
+    case.config(455, 5)
+    case.group([25])
+    case.group([25, 0])
+    case.barrier()
+
+    # member energies with their leading one at bits 0 to 4, 9 and 29 to 36, each
+    # scored at an SNR scale that puts S x E near 2^8. Energies above 2^29 need a first
+    # pass that overflows, so users 12 to 19 are loaded with quads 0 and 15 last, an order
+    # outside the supported use whose result the model still fixes bit for bit.
+    small_bits = (0, 1, 2, 3, 4, 9)
+    for index, pair in enumerate(near_repeat_pairs(rng, small_bits)):
+        case.load(2 * index, pair[0])
+        case.load(2 * index + 1, pair[1])
+    wrapped_bits = range(29, 37)
+    wrapped_users = [12 + index for index in range(len(wrapped_bits))]
+    for user, bit in zip(wrapped_users, wrapped_bits):
+        channel = wrapped_channel(rng, bit)
+        for quad in list(range(1, QUADS - 1)) + [0, QUADS - 1]:
+            case.beat(user, quad, channel)
+    case.barrier()
+
+    sweep = [([2 * index, 2 * index + 1], bit) for index, bit in enumerate(small_bits)]
+    sweep += [([user], bit) for user, bit in zip(wrapped_users, wrapped_bits)]
+    for users, bit in sweep:
+        member = len(users) - 1
+        channels = [case.model.channels[user] for user in users]
+        exponents = [case.model.exponent(user) for user in users]
+        case.config_scale(256 / real_energy(score_group(channels, exponents, 0x8000, 20), member))
+        detail = case.group(users)
+        assert detail["members"][member]["energy"].bit_length() - 1 == bit
     case.barrier()
 
 

@@ -784,10 +784,10 @@ module gre_tb;
     real assert_time;
     real core_length;
     real ing_length;
-    assert_time = 0.5 + 2.0 * rng_reset.fraction();
+    assert_time = $realtime + 0.5 + 2.0 * rng_reset.fraction();
     core_length = reset_length() + 20.0 * rng_reset.fraction();
     ing_length = reset_length();
-    #(assert_time);
+    #(assert_time - $realtime);
     rst_n = 1'b0;
     rst_ing_n = 1'b0;
     armed = 1'b1;
@@ -806,6 +806,60 @@ module gre_tb;
         rst_ing_n = 1'b1;
       end
     join
+  endtask
+
+  // reset pins straight to the logic in test mode, before the functional reset
+  task automatic test_mode_reset();
+    real assert_time;
+    real release_time;
+    int core_edges;
+    int ing_edges;
+
+    test_mode = 1'b1;
+    assert_time = $realtime + 1.0;
+    while (near_edge(assert_time))
+      assert_time += 0.05;
+    #(assert_time - $realtime);
+    rst_n = 1'b0;
+    rst_ing_n = 1'b0;
+    repeat (3) @(posedge clk);
+    #(clk_period / 2.0);
+    if (req_ready !== 1'b0 || res_valid !== 1'b0 || ing_ready !== 1'b0)
+      fail("a port is open with test_mode 1 and both reset pins low");
+
+    release_time = assert_time + MIN_RESET;
+    while (near_edge(release_time))
+      release_time += 0.05;
+    #(release_time - $realtime);
+    rst_n = 1'b1;
+    rst_ing_n = 1'b1;
+
+    // without the synchronizers each port opens two cycles earlier than in functional mode
+    core_edges = 0;
+    ing_edges = 0;
+    fork
+      begin
+        do begin
+          @(posedge clk);
+          core_edges++;
+        end while (req_ready !== 1'b1 && core_edges < 10);
+      end
+      begin
+        do begin
+          @(posedge clk_ing);
+          ing_edges++;
+        end while (ing_ready !== 1'b1 && ing_edges < 10);
+      end
+    join
+    if (core_edges > 2)
+      fail($sformatf("req_ready rose in clk cycle %0d after rst_n rose with test_mode 1, 2 at most", core_edges));
+    if (ing_edges > 2)
+      fail($sformatf("ing_ready rose in clk_ing cycle %0d after rst_ing_n rose with test_mode 1, 2 at most", ing_edges));
+
+    // the synchronizers have released by now, so leaving test mode changes no reset
+    repeat (3) @(posedge clk_ing);
+    #(DRIVE_DELAY);
+    test_mode = 1'b0;
   endtask
 
   task automatic barrier(int segment);
@@ -1003,6 +1057,7 @@ module gre_tb;
       request_driver();
     join_none
 
+    test_mode_reset();
     initial_reset();
 
     for (int s = 0; s < segment_count; s++) begin
