@@ -488,8 +488,9 @@ foreach inst $cells {
     }
 }
 result [expr {[llength $far] == 0 && $tap_count > 0}] taps \
-    [expr {[llength $far] ? "[llength $far] cells beyond $tap_reach um of a tap: [first_few $far]" : "$tap_count taps,\
-     each of $placed placed cells within $tap_reach um of one along both wells (farthest [um $worst] um)"}]
+    [expr {[llength $far] ? "[llength $far] cells beyond $tap_reach um of a tap: [first_few $far]" : [expr {$placed ? "$tap_count taps,\
+     each of $placed placed cells within $tap_reach um of one along both wells (farthest [um $worst] um)" : "$tap_count taps,\
+     no placed cells yet"}]}]
 
 # scan chains
 proc ports_of {name} {
