@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# Stripes of 4 um balance the crossings of the core against the zigzag inside each stripe.
 set chain_count 8
 set stripe_height [expr {4 * $dbu}]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
@@ -24,8 +25,8 @@ proc output_net {inst} {
     return NULL
 }
 
-# Clock port behind a clock pin, through clock gates, buffers and inverters.
-proc root_clock {net} {
+# Port behind a net, through clock gates, buffers and inverters.
+proc root_port {net} {
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             return [$bterm getName]
@@ -58,7 +59,7 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
-    set clock [root_clock [[$inst findITerm CLK] getNet]]
+    set clock [root_port [[$inst findITerm CLK] getNet]]
     if {$clock ni {clk clk_ing}} {
         puts "Error: [$inst getName] is clocked from '$clock'"
         exit 1
@@ -69,7 +70,7 @@ foreach inst [$block getInsts] {
 
 # Every SE must hang on the buffered scan_en net.
 set scan_enable [[[lindex $scan_flops 0] findITerm SE] getNet]
-if {[root_clock $scan_enable] ne "scan_en"} {
+if {[root_port $scan_enable] ne "scan_en"} {
     puts "Error: the scan enable net [$scan_enable getName] does not come from scan_en"
     exit 1
 }
@@ -168,8 +169,7 @@ proc place_beside {inst anchor} {
     $inst setPlacementStatus PLACED
 }
 
-# Output net of a flop, created for a spare whose QN is open. A spare's SI comes off its dont_touch tie net,
-# which is released only for the disconnection.
+# Output net of a flop, created for a spare whose QN is open.
 proc scan_source {flop} {
     set iterm [$flop findITerm QN]
     if {[$iterm getNet] eq "NULL"} {
@@ -203,6 +203,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             incr position
             incr lockups
         }
+        # a spare's SI comes off its dont_touch tie net, which is released only for that
         set scan_in [$flop findITerm SI]
         set tie [$scan_in getNet]
         if {$tie ne "NULL" && [$tie isDoNotTouch]} {

@@ -193,7 +193,6 @@ proc add_group {prefix x y types} {
     return $members
 }
 
-# Center of the given instances' cells.
 proc centroid {insts} {
     set x 0
     set y 0
@@ -244,14 +243,15 @@ for {set row 0} {$row < $grid_rows} {incr row} {
 # clusters for the respin
 set quantizer [concat [registers u_reduce/coef_i*] [registers u_reduce/coef_q*]]
 lassign [centroid $quantizer] x y
+set clusters {}
 for {set index 0} {$index < 4} {incr index} {
     set types {TIELOx1 AO22x1 AO22x1 AO22x1 AO22x1 AO22x1 NOR2x1 INVx1}
     set offset [expr {round((2 * ($index % 2) - 1) * 3 * $dbu)}]
     set rise [expr {round((2 * ($index / 2) - 1) * 4 * $row_height)}]
-    add_group spare_quant$index [expr {$x + $offset}] [expr {$y + $rise}] $types
+    lappend clusters [add_group spare_quant$index [expr {$x + $offset}] [expr {$y + $rise}] $types]
 }
 lassign [centroid [registers u_seq/out_entry*]] x y
-add_group spare_result $x $y {TIELOx1 SDFHx1 SDFHx1 SDFHx1 SDFHx1}
+lappend clusters [add_group spare_result $x $y {TIELOx1 SDFHx1 SDFHx1 SDFHx1 SDFHx1}]
 
 # legalize
 detailed_placement
@@ -307,9 +307,9 @@ foreach inst [$block getInsts] {
 
 # report
 set lines {}
-lappend lines [format "spare cells %d in %d groups (%d added) and 5 clusters, %.2f%% of %d standard cells (%d flops)" \
-                   [llength $spares] [llength $groups] $added [expr {100.0 * [llength $spares] / $logic_cells}] $logic_cells \
-                   $spare_flops]
+lappend lines [format "spare cells %d in %d groups (%d added) and %d clusters, %.2f%% of %d standard cells (%d flops)" \
+                   [llength $spares] [llength $groups] $added [llength $clusters] \
+                   [expr {100.0 * [llength $spares] / $logic_cells}] $logic_cells $spare_flops]
 lappend lines [format "checkerboard %d x %d, squares %.2f x %.2f um" $columns $grid_rows \
                    [expr {$pitch_x / $dbu}] [expr {$pitch_y / $dbu}]]
 lappend lines "farthest cell from a full group: [um $worst] um (Manhattan, to the group's farthest member), $worst_cell at [um $worst_x], [um $worst_y]"

@@ -37,8 +37,9 @@ proc chain_members {chain} {
     set listing [open $::env(SCAN_CHAINS)]
     gets $listing
     while {[gets $listing line] >= 0} {
-        if {[lindex $line 0] == $chain} {
-            lappend members [lindex $line 2]
+        set fields [split $line]
+        if {[lindex $fields 0] == $chain} {
+            lappend members [lindex $fields 2]
         }
     }
     close $listing
