@@ -41,4 +41,15 @@ estimate.
      - 88,576
      - 12,115
 
-Records: place (place-1 and place-2).
+   * - stitch-1
+     - 82cd00a
+     - spares and scan stitching
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 90,531
+     - not measured
+
+Records: place (place-1 and place-2), rtl_freeze.
