@@ -49,7 +49,7 @@ estimate.
      - not timed
      - not routed
      - not routed
-     - 90,531
+     - 90,532
      - not measured
 
 Records: place (place-1 and place-2), rtl_freeze.
