@@ -15,6 +15,7 @@ export QT_QPA_PLATFORM := offscreen
 
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit -threads 4
+OPENROAD_LONG ?= openroad -no_init -no_splash -exit -threads 8
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
@@ -22,7 +23,7 @@ COMMON := flow/settings.tcl flow/lib.tcl
 
 LOGS := $(BUILD)/logs
 
-.PHONY: all synth floorplan pdn scan place spares stitch ci ci-function ci-model ci-rtl ci-flow ci-early ci-floorplan-check clean FORCE
+.PHONY: all synth floorplan pdn scan place spares stitch cts grt route final check-final ci-checks scan-shift views signoff ci ci-function ci-model ci-rtl ci-flow ci-early ci-floorplan-check clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -34,6 +35,10 @@ scan: $(BUILD)/4_scan.odb
 place: $(BUILD)/5_place.odb
 spares: $(BUILD)/6_spares.odb
 stitch: $(BUILD)/7_scan.odb
+cts: $(BUILD)/8_cts.odb
+grt: $(BUILD)/9_grt.odb
+route: $(BUILD)/10_route.odb
+final: $(BUILD)/final.gds
 
 # Each stage depends on a digest of its inputs' content, not on their dates. The digest file is rewritten only
 # when the content changes, so a fresh checkout with a warm build folder reruns nothing.
@@ -64,6 +69,18 @@ $(BUILD)/6_spares.digest: $(BUILD)/5_place.odb FORCE
 $(BUILD)/7_scan.digest: $(BUILD)/6_spares.odb FORCE
 	$(call digest,$(BUILD)/6_spares.odb flow/scan_stitch.tcl $(COMMON))
 
+$(BUILD)/8_cts.digest: $(BUILD)/7_scan.odb FORCE
+	$(call digest,$(BUILD)/7_scan.odb flow/cts.tcl $(SDC) $(COMMON))
+
+$(BUILD)/9_grt.digest: $(BUILD)/8_cts.odb FORCE
+	$(call digest,$(BUILD)/8_cts.odb flow/grt.tcl $(SDC) $(COMMON))
+
+$(BUILD)/10_route.digest: $(BUILD)/9_grt.odb FORCE
+	$(call digest,$(BUILD)/9_grt.odb flow/drt.tcl $(COMMON))
+
+$(BUILD)/final.digest: $(BUILD)/10_route.odb FORCE
+	$(call digest,$(BUILD)/10_route.odb flow/final.tcl $(COMMON))
+
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.digest
 	$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
 
@@ -84,6 +101,20 @@ $(BUILD)/6_spares.odb: $(BUILD)/6_spares.digest
 
 $(BUILD)/7_scan.odb: $(BUILD)/7_scan.digest
 	$(OPENROAD) flow/scan_stitch.tcl > $(LOGS)/7_scan.log 2>&1 || (tail -20 $(LOGS)/7_scan.log; exit 1)
+
+# the long stages run on 8 threads
+$(BUILD)/8_cts.odb: $(BUILD)/8_cts.digest
+	$(OPENROAD_LONG) flow/cts.tcl > $(LOGS)/8_cts.log 2>&1 || (tail -40 $(LOGS)/8_cts.log; exit 1)
+
+$(BUILD)/9_grt.odb: $(BUILD)/9_grt.digest
+	$(OPENROAD_LONG) flow/grt.tcl > $(LOGS)/9_grt.log 2>&1 || (tail -40 $(LOGS)/9_grt.log; exit 1)
+
+$(BUILD)/10_route.odb: $(BUILD)/10_route.digest
+	$(OPENROAD_LONG) flow/drt.tcl > $(LOGS)/10_route.log 2>&1 || (tail -40 $(LOGS)/10_route.log; exit 1)
+
+# final.odb, final.def and final.v come with the GDS
+$(BUILD)/final.gds: $(BUILD)/final.digest
+	$(OPENROAD_LONG) flow/final.tcl > $(LOGS)/final.log 2>&1 || (tail -40 $(LOGS)/final.log; exit 1)
 
 # The placement stage itself stops on unconstrained endpoints, unmatched SDC names, illegal macros and
 # unconnected supplies. The floorplan check then runs on the placed database, whose chains are not stitched yet.
@@ -121,3 +152,28 @@ ci-function:
 
 ci-early: $(BUILD)/5_place.odb
 	$(SIGNOFF) run signoff/gre.toml --early $(BUILD)/5_place.odb
+
+# project checks of the final database: spare cells, SLVT share, clocks, and each seen to fail on a broken copy
+check-final: $(BUILD)/final.gds
+	$(OPENROAD) flow/check_spares.tcl > $(LOGS)/check_spares.log 2>&1 || (cat $(LOGS)/check_spares.log; exit 1)
+	$(OPENROAD) flow/check_final.tcl > $(LOGS)/check_final.log 2>&1 || (tail -40 $(LOGS)/check_final.log; exit 1)
+	@grep -E '^(PASS|FAIL) ' $(LOGS)/check_spares.log $(LOGS)/check_final.log
+	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_final.log 2>&1 || (cat $(LOGS)/check_floorplan_final.log; exit 1)
+
+ci-checks: $(BUILD)/final.gds
+	$(OPENROAD) tests/cases/spares_bad.tcl > $(LOGS)/spares_bad.log 2>&1 || (tail -40 $(LOGS)/spares_bad.log; exit 1)
+
+# shift through every chain of the stitched netlist, and fail a netlist with one flop bypassed
+scan-shift: $(BUILD)/7_scan.odb
+	tests/scan/run.sh
+	tests/scan/run.sh --break
+
+# hand-off views: LEF, Liberty per corner, netlist, SDC and SPEF
+views: $(BUILD)/views/gre_FF.lib
+
+$(BUILD)/views/gre_FF.lib: $(BUILD)/final.gds flow/views.tcl $(SDC) $(COMMON)
+	$(OPENROAD) flow/views.tcl > $(LOGS)/views.log 2>&1 || (tail -40 $(LOGS)/views.log; exit 1)
+
+# the whole base revision from RTL to GDS, the project's checks, and the sign-off
+signoff: ci-model ci-rtl $(BUILD)/final.gds check-final ci-checks scan-shift views
+	$(SIGNOFF) run signoff/gre.toml

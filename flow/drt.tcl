@@ -1,0 +1,48 @@
+source [file join [file dirname [info script]] lib.tcl]
+set_thread_count 8
+
+read_db [file join $build_dir 9_grt.odb]
+set block [ord::get_db_block]
+
+# detailed route
+set route_start [clock seconds]
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock M4-$route_top_layer
+detailed_route -output_drc [file join $report_dir 10_route_drc.rpt] -drc_report_iter_step 10 -verbose 1
+set route_seconds [expr {[clock seconds] - $route_start}]
+
+# ASAP7 has no antenna rules, so this only confirms that nothing is flagged.
+check_antennas -report_file [file join $report_dir 10_route_antennas.rpt]
+
+write_db [file join $build_dir 10_route.odb]
+
+# report
+set markers 0
+if {[file exists [file join $report_dir 10_route_drc.rpt]]} {
+    set channel [open [file join $report_dir 10_route_drc.rpt]]
+    foreach line [split [read $channel] \n] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $channel
+}
+set wire_length 0
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unrouted
+        }
+        continue
+    }
+    incr wire_length [$wire getLength]
+}
+set channel [open [file join $report_dir 10_route.txt] w]
+puts $channel [format "detailed route %d s, %d router markers, %d unrouted nets, wire length %.0f um" \
+                   $route_seconds $markers $unrouted [expr {double($wire_length) / [$block getDbUnitsPerMicron]}]]
+close $channel
+puts [format "detailed route %d s, %d router markers, %d unrouted nets" $route_seconds $markers $unrouted]
