@@ -51,5 +51,25 @@ estimate.
      - not routed
      - 90,532
      - not measured
+   * - cts-2
+     - 311ea4f
+     - clock tree and repair
+     - +50 (registers); scan_in -44.3 / +820
+     - -88
+     - +7.7
+     - not routed
+     - not routed
+     - 95,992
+     - not measured
+   * - grt-2
+     - 311ea4f
+     - global route and repair
+     - +5.7 (registers); scan_in -7.9 / +809
+     - -12.6
+     - +8.1
+     - 0
+     - not routed
+     - 96,331
+     - 13,013
 
-Records: place (place-1 and place-2), rtl_freeze.
+Records: place (place-1 and place-2), rtl_freeze, cts_route (cts-2 and grt-2).

@@ -1,0 +1,54 @@
+Clock tree and global route
+===========================
+
+Runs cts-2 and grt-2 take the stitched database (8 chains, 1,955 spares)
+through the clock tree, repair at SS and FF together, and global route with
+a second repair on estimated parasitics. Both ran on eight threads: the
+clock tree stage took 8.1 minutes and the global route stage 10.0.
+
+First tree
+----------
+
+A first tree (cts-1, not kept) left two faults. ``scan_en`` and
+``test_mode`` were never buffered, because the flow holds them by case
+analysis and repair skips constant nets, so one buffer drove about 10,000
+SE pins with a 36 ns slew. The SRAM clock pins, hung on the register tree at
+its mean, saw 92 to 122 ps of clock slew and needed hold buffers on every
+SRAM input. For cts-2 the case analysis is lifted while the two nets are
+repaired, and each SRAM clock is taken through a buffer beside its pin,
+aimed 150 ps ahead of the register mean so that the SRAM inputs meet their
+58 ps of hold without buffers::
+
+    register mean arrival at SS 408.4 ps, SRAM hookup target 228.4 ps
+    g_lane\[0\].u_resid.macro clock from delaybuf_16_clk, arrival 269.1 ps, slew 37.0 ps at SS
+    g_lane\[3\].u_chan0.macro clock from clkbuf_leaf_9_clk, arrival 369.6 ps, slew 39.4 ps at SS
+
+The SRAMs' arrivals lie between 269 and 370 ps, so the target was not
+reached everywhere; the hold buffers fell from 4,769 to 3,707.
+
+Global route
+------------
+
+Global route on M2 to M7 has no overflow. M7 carries almost no signal wire,
+because a third of it is blocked and the rest holds the supply straps::
+
+    M2              965644        280770           29.08%             0 /  0 /  0
+    M3             1211524        279139           23.04%             0 /  0 /  0
+    M7              502761           407            0.08%             0 /  0 /  0
+    Total          5321357        755698           14.20%             0 /  0 /  0
+
+================  ========  ========  ========
+Figure            place-2   cts-2     grt-2
+================  ========  ========  ========
+Cells             88,576    95,992    96,331
+clk WNS (ps)      +67.1     +50       +5.7
+scan_in WNS (ps)  met       -44.3     -7.9
+Hold WNS (ps)     -14.5     +7.7      +8.1
+================  ========  ========  ========
+
+The worst register paths after global route are the reciprocal product of
+the coefficient loop (``u_reduce/prod_i[24]``, +5.7 ps) and the lane's
+projection partial product (+5.9 ps). The two failing endpoints are scan
+inputs of ingest flops in the west, reached from ``scan_in`` on the east
+edge across the die; they are timed in functional mode as well, and are
+left for the ECO stage. SLVT is 9 cells (0.0%).
