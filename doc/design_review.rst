@@ -54,7 +54,10 @@ test or run that covers the fix; "open" means that it has not run yet.
      - Shared exponent and timed range flags in the base; change 1 is 18 AO22
        and a few inverters on the broadcast stage, which keeps 300 ps of
        slack at SS; a spare cluster beside the quantizer register.
-     - Trial run of the change 1 script on the routed base (open).
+     - Spare cluster of 20 AO22, 4 NOR2 and 4 inverters placed beside the
+       quantizer register (run stitch-1); the kept nets survive synthesis
+       and placement. Trial run of the change 1 script on the routed base
+       (open).
    * - R5
      - A sticky bit from the bare range flag reads 1 after reset, because the
        reciprocal's input is 0, and bit 63 driven straight to the port
@@ -62,7 +65,8 @@ test or run that covers the fix; "open" means that it has not run yet.
      - moderate
      - Clamp condition qualified by the input strobe; bit 63 from a spare
        flop loaded with the result register; spare flops beside it.
-     - Respin bench runs (open).
+     - Four spare flops placed beside the result register (run stitch-1);
+       respin bench runs (open).
    * - R6
      - Three lanes take 792 cycles a group; five need 13 macros and leave 7
        loop cycles; six leave 5 loop cycles against the 6 needed.
@@ -83,7 +87,9 @@ test or run that covers the fix; "open" means that it has not run yet.
      - moderate
      - About 2% inserted at placement; count and distance checked on the
        final database.
-     - Spare-cell check in ``make signoff`` (open).
+     - 1,955 spares (2.21%) inserted at placement (run stitch-1);
+       ``flow/check_spares.tcl`` in ``make signoff`` on the final database,
+       which fails on broken copies (final run open).
    * - S1
      - At the top of the shifter's range a coefficient of +600 + 5j wraps to
        -424 in I; saturating by bit 9 then gives -512, and one shared flag
@@ -130,4 +136,6 @@ test or run that covers the fix; "open" means that it has not run yet.
      - moderate
      - Every member's energy is strobed into the reciprocal unit, the last
        one included.
-     - Respin bench run with a low-energy last member (open).
+     - A probe of the base RTL counted one reciprocal strobe per member in
+       runs workload (192) and mixed (266); respin bench run with a
+       low-energy last member (open).
