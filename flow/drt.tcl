@@ -5,8 +5,8 @@ read_db [file join $build_dir 9_grt.odb]
 set block [ord::get_db_block]
 
 # detailed route
-set route_start [clock seconds]
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock M4-$route_top_layer
+set route_start [clock seconds]
 detailed_route -output_drc [file join $report_dir 10_route_drc.rpt] -drc_report_iter_step 10 -verbose 1
 set route_seconds [expr {[clock seconds] - $route_start}]
 
@@ -26,23 +26,16 @@ if {[file exists [file join $report_dir 10_route_drc.rpt]]} {
     }
     close $channel
 }
-set wire_length 0
 set unrouted 0
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
         continue
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            incr unrouted
-        }
-        continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
     }
-    incr wire_length [$wire getLength]
 }
 set channel [open [file join $report_dir 10_route.txt] w]
-puts $channel [format "detailed route %d s, %d router markers, %d unrouted nets, wire length %.0f um" \
-                   $route_seconds $markers $unrouted [expr {double($wire_length) / [$block getDbUnitsPerMicron]}]]
+puts $channel [format "detailed route %d s, %d router markers, %d unrouted nets" $route_seconds $markers $unrouted]
 close $channel
 puts [format "detailed route %d s, %d router markers, %d unrouted nets" $route_seconds $markers $unrouted]

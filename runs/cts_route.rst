@@ -52,3 +52,18 @@ projection partial product (+5.9 ps). The two failing endpoints are scan
 inputs of ingest flops in the west, reached from ``scan_in`` on the east
 edge across the die; they are timed in functional mode as well, and are
 left for the ECO stage. SLVT is 9 cells (0.0%).
+
+Detailed route
+--------------
+
+Run route-1 routed the grt-2 database on eight threads. Pin access took 8.5
+minutes and routing 60.6 minutes. The first iteration left 33,894 markers,
+mostly end-of-line and short markers on M2, the second 5,981, and the
+seventh (iteration 6) none, with no antenna violation. The stage script then
+failed while summing wire length for its own report, after the router had
+finished, and make deleted the half-written ``10_route.odb``, so nothing of
+the routed database is left. The report step was corrected (``flow/drt.tcl``
+no longer sums wire length) and the stage started again. The router is
+deterministic at a fixed thread count, so the rerun is expected to give the
+same result, but it has not finished, and timing on the routed database,
+the GDS and the sign-off run have not been made.

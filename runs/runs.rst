@@ -71,5 +71,16 @@ estimate.
      - not routed
      - 96,331
      - 13,013
+   * - route-1
+     - 311ea4f
+     - detailed route (database lost)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router markers
+     - 96,331
+     - 13,013
 
-Records: place (place-1 and place-2), rtl_freeze, cts_route (cts-2 and grt-2).
+Records: place (place-1 and place-2), rtl_freeze, cts_route (cts-2, grt-2
+and route-1).
