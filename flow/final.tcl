@@ -99,10 +99,34 @@ set file [file join $report_dir final.txt]
 set channel [open $file a]
 puts $channel [format "%d fillers, %.3f um2 of row left empty" $filler_count $gap]
 close $channel
+
+# Register arrivals per clock and corner, from the same measure that sets the port budgets. The skew
+# reports below are dominated by the clock gates and the SRAMs.
+set channel [open $file a]
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    foreach corner $corners {
+        set times [lsort -real [lmap {pin arrivals} $pins {expr {[dict get $arrivals $corner] * 1e12}}]]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts $channel [format "%s at %s: %d registers, arrival %.1f to %.1f ps, mean %.1f ps" $clock $corner \
+                           [llength $times] [lindex $times 0] [lindex $times end] $mean]
+    }
+}
+set counts [dict create clock 0 hold 0 sram 0]
+foreach inst [$block getInsts] {
+    switch -glob [$inst getName] {
+        clkbuf* - delaybuf* { dict incr counts clock }
+        hold* { dict incr counts hold }
+        sram_clock_buffer* { dict incr counts sram }
+    }
+}
+puts $channel [format "tree buffers %d, SRAM clock buffers %d, hold buffers %d" \
+                   [dict get $counts clock] [dict get $counts sram] [dict get $counts hold]]
+close $channel
 report_clock_skew -setup -scenes SS >> $file
 report_clock_skew -hold -scenes FF >> $file
 report_clock_latency -scenes SS >> $file
 report_clock_latency -scenes FF >> $file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 
 if {$gap > 0.001} {
     puts "Error: rows not full, [format %.3f $gap] um2 empty"

@@ -67,3 +67,29 @@ no longer sums wire length) and the stage started again. The router is
 deterministic at a fixed thread count, so the rerun is expected to give the
 same result, but it has not finished, and timing on the routed database,
 the GDS and the sign-off run have not been made.
+
+Final database
+--------------
+
+The rerun (final-1) repeated route-1 marker for marker (33,894, 5,981,
+4,487, 264, 9, 0) in 76 minutes, with no unrouted net and no antenna
+violation, and the final stage added 659,601 fillers and wrote the GDS.
+With parasitics extracted by the flow, setup at SS is +30.1 ps on clk
+(``u_reduce/prod_q[24]``) and +829.9 ps on clk_ing, TNS 0, and hold at FF is
++1.9 ps, less than the 10 ps margin that the repair aimed at. The two
+``scan_in`` paths pass. Register clock arrivals are 370 to 442 ps on clk at
+SS (mean 406 ps).
+
+.. image:: final-1.png
+
+The sign-off run was made by groups. Only the logic group finished before
+the session ended::
+
+    PASS  size         2 of 2 items passed, 63 s
+    PASS  structure    7 of 7 items passed, 69 s
+    PASS  equiv        6 of 6 items passed, 134 s
+
+The timing, layout and decks groups did not finish, so slack, clocks,
+electrical, IR drop, DRC and LVS are unjudged. The clocks check is at risk
+(clk registers spread 72 ps around their mean against a 30 ps bar for port
+registers), as is hold at FF, and shift mode has not been repaired.

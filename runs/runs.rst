@@ -81,6 +81,16 @@ estimate.
      - 0 router markers
      - 96,331
      - 13,013
+   * - final-1
+     - 745d691 (final.tcl of the next commit)
+     - detailed route, fill, GDS
+     - +30.1 / +830
+     - 0
+     - +1.9
+     - 0
+     - 0 router markers
+     - 96,331
+     - 13,013
 
-Records: place (place-1 and place-2), rtl_freeze, cts_route (cts-2, grt-2
-and route-1).
+Records: place (place-1 and place-2), rtl_freeze, cts_route (cts-2, grt-2,
+route-1 and final-1).
