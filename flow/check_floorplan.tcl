@@ -23,6 +23,9 @@ puts "check: $database"
 # targets
 set target_utilization 46.0
 set target_aspect 1.6
+# The outline frozen with the RTL (design plan, Outline): core and die in um. A later netlist may not move it.
+set frozen_core {263.088 164.430}
+set frozen_die {267.408 168.750}
 set target_chains 8
 set allowed_orients {R0 MY MX R180}
 set top_layer M7
@@ -108,6 +111,12 @@ puts [format "note: utilization of this database %.2f%% (%d cells and taps, %d m
 set aspect [expr {double([$core dx]) / [$core dy]}]
 result [expr {abs($aspect / $target_aspect - 1.0) <= 0.01}] aspect \
     [format "core %s x %s um, %.4f, target %.1f within 1%%" [um [$core dx]] [um [$core dy]] $aspect $target_aspect]
+
+# outline against the frozen one
+set outline_core [list [um [$core dx]] [um [$core dy]]]
+set outline_die [list [um [$die dx]] [um [$die dy]]]
+result [expr {$outline_core eq [lmap v $frozen_core {format %.3f $v}] && $outline_die eq [lmap v $frozen_die {format %.3f $v}]}] outline \
+    "core [join $outline_core { x }] um, die [join $outline_die { x }] um, frozen core [join $frozen_core { x }], die [join $frozen_die { x }]"
 
 # settings
 set problems {}

@@ -30,6 +30,12 @@ $turned setOrient $orient
 $turned setLocation {*}$location
 $turned setPlacementStatus FIRM
 
+# die one M4 pitch wider than the frozen outline
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 48}] [$die yMax]]
+write_db [file join $folder die_wider.odb]
+$block setDieArea $die
+
 # ingest pin on the east edge
 set pin [lindex [[$block findBTerm ing_valid] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
@@ -47,7 +53,7 @@ proc run_check {database} {
 }
 
 set errors 0
-foreach {database expected} [list $good {} [file join $folder macro_r90.odb] macros [file join $folder pin_east.odb] pins] {
+foreach {database expected} [list $good {} [file join $folder macro_r90.odb] macros [file join $folder pin_east.odb] pins [file join $folder die_wider.odb] outline] {
     lassign [run_check $database] failed lines
     set items [lmap line $lines {string range [lindex [split $line :] 0] 5 end}]
     if {$expected eq ""} {
