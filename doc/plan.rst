@@ -337,8 +337,9 @@ Outline
   the site and row grid it is 263.088 x 164.430 um (46.01%, aspect 1.6000),
   inside a die of 267.408 x 168.750 um with a margin of 2.16 um, a common
   multiple of the row height and the M4 pitch. The floorplan script derives
-  the outline from each synthesis until RTL freeze, when it is fixed. The
-  floorplan check holds every later database to this core and die, to the
+  the outline from each synthesis until RTL freeze. Since then the script
+  takes this outline as fixed and prints the one a new synthesis would give,
+  and the floorplan check holds every database to this core and die, to the
   nanometre.
 
 Macros

@@ -42,9 +42,19 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [$row_site getWidth]
 set row_height [$row_site getHeight]
 
+# The outline was derived from the synthesis at RTL freeze (design plan, Outline) and is fixed since:
+# 263.088 x 164.430 um of core. The derivation from this synthesis is still printed, for comparison.
 set core_target [expr {($cell_area + $macro_area) / $fp_utilization}]
-set core_width [expr {round(sqrt($core_target * $fp_aspect) * $dbu / $site_width) * $site_width}]
-set core_height [expr {round(sqrt($core_target / $fp_aspect) * $dbu / $row_height) * $row_height}]
+set derived_width [expr {round(sqrt($core_target * $fp_aspect) * $dbu / $site_width) * $site_width}]
+set derived_height [expr {round(sqrt($core_target / $fp_aspect) * $dbu / $row_height) * $row_height}]
+set core_width [expr {round(263.088 * $dbu)}]
+set core_height [expr {round(164.430 * $dbu)}]
+if {$core_width % $site_width != 0 || $core_height % $row_height != 0} {
+    puts "Error: the frozen outline is off the site and row grid"
+    exit 1
+}
+puts [format "floorplan: outline from this synthesis would be %s x %s um; frozen %s x %s um" \
+          [um $derived_width] [um $derived_height] [um $core_width] [um $core_height]]
 
 # The margin is a common multiple of the row height and the M4 pitch, so macros that stand on the
 # core edge have their pins on M4 tracks.

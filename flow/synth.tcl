@@ -25,6 +25,14 @@ foreach unit {gre_lane gre_reduce gre_recip gre_rate gre_seq gre_ingest} {
     setattr -mod -set keep_hierarchy 1 $unit*
 }
 
+# Arrays become one register per word before generic synthesis, named by the RTL's own indices. Left to
+# synth, the memory passes merged neighbouring words into wide words (stage_element[0][4..7] for the RTL's
+# stage_element[1][0..3]), so the final netlist's registers could not be paired with the RTL's.
+yosys proc
+opt_clean
+memory_collect
+memory_map
+
 # generic synthesis
 # The stock full-adder map builds ripple chains that missed 800 MHz at SS, so adders go through the
 # Kogge-Stone carry map and multipliers through Booth encoding, and ABC maps the whole gate netlist once.

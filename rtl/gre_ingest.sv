@@ -63,8 +63,12 @@ module gre_ingest (
 
   // pointers crossing the clocks
 
-  logic [3:0] write_gray;
-  logic [3:0] read_gray;
+  // Each Gray pointer keeps only its low three bits in registers: the top Gray bit is the binary
+  // pointer's top bit, so a fourth register would only duplicate it.
+  logic [2:0] write_gray;
+  logic [2:0] read_gray;
+  logic [3:0] write_gray_word;
+  logic [3:0] read_gray_word;
 
   // write side resets
 
@@ -123,16 +127,18 @@ module gre_ingest (
       write_gray <= '0;
     end else begin
       write_pointer <= write_pointer_next;
-      write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+      write_gray <= write_pointer_next[2:0] ^ write_pointer_next[3:1];
     end
   end
+
+  assign write_gray_word = {write_pointer[3], write_gray};
 
   gre_sync #(
     .WIDTH (4)
   ) read_pointer_sync (
     .clk (clk_ing),
     .rst (write_rst),
-    .d   (read_gray),
+    .d   (read_gray_word),
     .q   (read_gray_ing)
   );
 
@@ -202,11 +208,11 @@ module gre_ingest (
   ) write_pointer_sync (
     .clk (clk),
     .rst (read_rst),
-    .d   (write_gray),
+    .d   (write_gray_word),
     .q   (write_gray_core)
   );
 
-  assign queue_empty = (read_gray == write_gray_core);
+  assign queue_empty = (read_gray_word == write_gray_core);
   assign read_pointer_next = read_pointer + {3'b000, head_load};
 
   always_ff @(posedge clk) begin
@@ -215,9 +221,11 @@ module gre_ingest (
       read_gray <= '0;
     end else begin
       read_pointer <= read_pointer_next;
-      read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+      read_gray <= read_pointer_next[2:0] ^ read_pointer_next[3:1];
     end
   end
+
+  assign read_gray_word = {read_pointer[3], read_gray};
 
   // head register
 

@@ -19,9 +19,29 @@ Die                      267.408 x 168.750 um (45,125 um2)
 =======================  ====================================================
 
 The core follows from 46% utilization at an aspect of 1.6, as the
-specification derives (Floorplan, Outline). The floorplan script still
-computes the outline from the synthesized area; pinning these figures in the
-flow's settings is open.
+specification derives (Floorplan, Outline). The floorplan script now takes
+this outline as fixed, and the floorplan check fails any database whose core
+or die differs from it.
+
+Changes after freeze
+--------------------
+
+- ``rtl/gre_ingest.sv``: each Gray pointer keeps only its low three bits in
+  registers, and its top bit is the binary pointer's top bit. Reason: the
+  sign-off ``rtl`` check of run signoff-1 (runs/signoff.rst) found that
+  synthesis had merged the two equal registers, so the netlist had no
+  partner for the RTL's top Gray bit, and the queue's read side differed
+  from the RTL from there on. The hardware is the same; the bench, coverage
+  and mutant checks pass again with the same five survivors, and the
+  four-state check passes.
+- ``flow/synth.tcl`` (not RTL): arrays are mapped to one register per word
+  before generic synthesis, for the same check: the memory passes had
+  merged words of the lanes' element pipeline into wide words with other
+  indices.
+
+The synthesis after both changes has 93,172 instances (11,480 um2 of standard
+cells); from it the outline would be 263.142 um wide, so the frozen outline
+stands at 46.02%.
 
 Mutants that survive are listed with the reason no port shows them:
 
