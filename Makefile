@@ -23,7 +23,7 @@ COMMON := flow/settings.tcl flow/lib.tcl
 
 LOGS := $(BUILD)/logs
 
-.PHONY: all synth floorplan pdn scan place spares stitch cts grt route final check-final ci-checks scan-shift views signoff ci ci-function ci-model ci-rtl ci-flow ci-early ci-floorplan-check clean FORCE
+.PHONY: all synth floorplan pdn scan place spares stitch cts grt route eco final check-final ci-checks scan-shift views signoff ci ci-function ci-model ci-rtl ci-flow ci-early ci-floorplan-check clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -38,6 +38,7 @@ stitch: $(BUILD)/7_scan.odb
 cts: $(BUILD)/8_cts.odb
 grt: $(BUILD)/9_grt.odb
 route: $(BUILD)/10_route.odb
+eco: $(BUILD)/11_eco.odb
 final: $(BUILD)/final.gds
 
 # Each stage depends on a digest of its inputs' content, not on their dates. The digest file is rewritten only
@@ -78,8 +79,11 @@ $(BUILD)/9_grt.digest: $(BUILD)/8_cts.odb FORCE
 $(BUILD)/10_route.digest: $(BUILD)/9_grt.odb FORCE
 	$(call digest,$(BUILD)/9_grt.odb flow/drt.tcl $(COMMON))
 
-$(BUILD)/final.digest: $(BUILD)/10_route.odb FORCE
-	$(call digest,$(BUILD)/10_route.odb flow/final.tcl $(COMMON))
+$(BUILD)/11_eco.digest: $(BUILD)/10_route.odb FORCE
+	$(call digest,$(BUILD)/10_route.odb flow/eco.tcl flow/extract.tcl $(SDC) $(COMMON))
+
+$(BUILD)/final.digest: $(BUILD)/11_eco.odb FORCE
+	$(call digest,$(BUILD)/11_eco.odb flow/final.tcl flow/extract.tcl $(COMMON))
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.digest
 	$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
@@ -111,6 +115,9 @@ $(BUILD)/9_grt.odb: $(BUILD)/9_grt.digest
 
 $(BUILD)/10_route.odb: $(BUILD)/10_route.digest
 	$(OPENROAD_LONG) flow/drt.tcl > $(LOGS)/10_route.log 2>&1 || (tail -40 $(LOGS)/10_route.log; exit 1)
+
+$(BUILD)/11_eco.odb: $(BUILD)/11_eco.digest
+	$(OPENROAD_LONG) flow/eco.tcl > $(LOGS)/11_eco.log 2>&1 || (tail -40 $(LOGS)/11_eco.log; exit 1)
 
 # final.odb, final.def and final.v come with the GDS
 $(BUILD)/final.gds: $(BUILD)/final.digest

@@ -14,6 +14,13 @@ set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] gre_common.sdc]
 
+# In shift mode both clocks come from the tester at the shift period. A crossing, scan data that enters a
+# clk_ing chain from a port timed against clk, and the reset pins, which bypass their synchronizers here,
+# are each bounded to one shift period in place of the functional period's bound above.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ing]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_ing] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n rst_ing_n}]
+
 # port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 

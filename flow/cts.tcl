@@ -26,6 +26,9 @@ set tree_start [clock seconds]
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets \
     -apply_ndr none -dont_use_dummy_load
+# Long leaf wires get buffers. A gated clock's 141 registers spread over 88 um got one leaf buffer up to
+# 80 um from its sinks, whose clock slew reached 76 ps at TT after routing against the limit of 60.
+repair_clock_nets -max_wire_length 60
 set tree_seconds [expr {[clock seconds] - $tree_start}]
 set tree_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 
@@ -124,8 +127,9 @@ estimate_parasitics -placement
 # scan enable and test mode
 # Both sit under case analysis in the SDC, and repair_design leaves a constant net alone, which had left
 # scan_en as one buffer driving every scan flop. The case analysis is lifted while these nets are repaired.
+# The margin covers the routed scan enable tree, whose slew after routing was up to 7% over the limit.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 set_thread_count 8
 
-read_db [file join $build_dir 10_route.odb]
+read_db [file join $build_dir 11_eco.odb]
 read_libraries
 set block [ord::get_db_block]
 
@@ -88,12 +89,7 @@ save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {
 # timing on extracted parasitics
 set ::clock_tree_built 1
 read_constraints [file join $project_dir constraints gre_func.sdc]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef [file join $build_dir final.spef]
-foreach corner $corners {
-    read_spef -corner $corner [file join $build_dir final.spef]
-}
+extract_layout [file join $build_dir final.spef]
 report_stage final
 set file [file join $report_dir final.txt]
 set channel [open $file a]

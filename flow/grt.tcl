@@ -27,7 +27,10 @@ report_stage 9_grt_before_repair
 # repair on global-route parasitics
 set repair_start [clock seconds]
 set cells_before [llength [$block getInsts]]
-repair_design
+# Case analysis is lifted so that the scan enable and test mode trees are repaired too (see cts.tcl).
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir 9_grt_congestion_design.rpt]

@@ -10,6 +10,7 @@ set chain_count 8
 set stripe_height [expr {4 * $dbu}]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_$main_vt]
+set core [$block getCoreArea]
 
 proc center {inst} {
     set box [$inst getBBox]
@@ -187,7 +188,16 @@ set listing [open [file join $report_dir scan_chains.txt] w]
 puts $listing "chain order instance clock master"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lindex $chains $chain]
-    set source [[$block findBTerm scan_in\[$chain\]] getNet]
+    # Each scan_in port gets a buffer at its pin. The ports were unread when buffer_ports ran at placement.
+    set port [$block findBTerm scan_in\[$chain\]]
+    set port_box [[lindex [$port getBPins] 0] getBBox]
+    set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer$chain]
+    [$buffer findITerm A] connect [$port getNet]
+    set source [odb::dbNet_create $block scan_in${chain}_buffered]
+    [$buffer findITerm Y] connect $source
+    $buffer setLocation [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}] \
+        [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setPlacementStatus PLACED
     set previous {}
     set position 0
     foreach flop $members {
@@ -248,6 +258,12 @@ set failures {}
 set seen 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set loads [lmap iterm [$net getITerms] {[$iterm getInst] getName}]
+    if {$loads ne [list scan_in_buffer$chain]} {
+        lappend failures "chain $chain: scan_in\[$chain\] drives $loads, not its buffer alone"
+        continue
+    }
+    set net [output_net [$block findInst scan_in_buffer$chain]]
     set length 0
     set ended 0
     for {set step 0} {$step <= $total} {incr step} {

@@ -1,0 +1,241 @@
+# ECO on the routed database, before fill. Timing comes from the routed wires, extracted as in the final
+# stage, at SS, FF and TT (the clock slew limit is stated at TT). Each fix below is made only where the
+# extracted layout shows the miss, so a clean database passes through with no edit:
+#   - input ports whose net reaches logic with no buffer get one at the pin;
+#   - register clock pins whose slew at TT is over clock_slew_target get a leaf buffer among them;
+#   - slew and capacitance, with the scan enable and test mode trees included, by repair_design;
+#   - setup and hold at every corner by repair_timing.
+# Cells that existed before are locked while the new and resized ones are legalized, every net whose pins
+# changed or moved loses its wires, and only those are routed again.
+source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] extract.tcl]
+set_thread_count 8
+set corners {SS FF TT}
+
+set clock_slew_target 52.0
+set hold_margin 5
+set setup_margin 5
+
+read_db [file join $build_dir 10_route.odb]
+read_libraries
+set ::clock_tree_built 1
+read_constraints [file join $project_dir constraints gre_func.sdc]
+set_wire_parasitics
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir [file join $build_dir eco]
+
+# state before the edits: each instance's master and place, each net's pins
+proc snapshot {} {
+    set places [dict create]
+    foreach inst [$::block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set before [snapshot]
+set nets_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set nets_before [$net getName] [net_pins $net]
+    }
+}
+
+extract_layout [file join $build_dir eco 11_eco_start.spef]
+report_stage 11_eco_start
+set log [open [file join $report_dir 11_eco_edits.txt] w]
+
+global_route -start_incremental
+
+# 1. port buffers
+set port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set buffered_ports {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {CLOCK POWER GROUND}} {
+        continue
+    }
+    set bare 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        incr loads
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare && $loads > 0} {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+        set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+        set core [$block getCoreArea]
+        set x [expr {min(max($x, double([$core xMin]) / $dbu + 1), double([$core xMax]) / $dbu - 1)}]
+        set y [expr {min(max($y, double([$core yMin]) / $dbu + 1), double([$core yMax]) / $dbu - 1)}]
+        set name [string map {[ _ ] _} [$bterm getName]]
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4f_ASAP7_75t_L -location [list $x $y] \
+            -buffer_name eco_port_$name -net_name eco_port_${name}_net
+        lappend buffered_ports [$bterm getName]
+    }
+}
+puts $log "port buffers: [llength $buffered_ports] [join $buffered_ports { }]"
+
+# 2. clock slew at register clock pins, at TT
+proc tt_slew {pin} {
+    set text [sta::with_output_to_variable report_slews -scenes TT -digits 2 $pin]
+    set worst 0.0
+    foreach {match value} [regexp -all -inline {\s(\d+\.\d+)} $text] {
+        set worst [expr {max($worst, $value)}]
+    }
+    return $worst
+}
+set slow_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > 0.8 * $clock_slew_target} {
+        set slew [tt_slew $pin]
+        if {$slew > $clock_slew_target} {
+            lappend slow_pins [list [get_full_name $pin] $slew]
+        }
+    }
+}
+puts $log "clock pins over $clock_slew_target ps at TT: [llength $slow_pins]"
+# The slow pins of each leaf net get one buffer at their centroid, fed from that net.
+set groups [dict create]
+foreach item $slow_pins {
+    lassign $item name slew
+    puts $log "  $name [format %.1f $slew] ps"
+    set pin [get_pins $name]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict lappend groups $net $name
+}
+set leaf 0
+dict for {net names} $groups {
+    set xs {}
+    set ys {}
+    foreach name $names {
+        set inst [$block findInst [file dirname $name]]
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs] / $dbu}]
+    set y [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys] / $dbu}]
+    insert_buffer -net [get_nets $net] -load_pins [get_pins $names] -buffer_cell BUFx8_ASAP7_75t_L \
+        -location [list $x $y] -buffer_name eco_clkleaf$leaf -net_name eco_clkleaf${leaf}_net
+    [$block findNet eco_clkleaf${leaf}_net] setSigType CLOCK
+    puts $log "  leaf buffer eco_clkleaf$leaf on $net for [llength $names] pins at [format {%.1f %.1f} $x $y]"
+    incr leaf
+}
+
+# 3. slew and capacitance, with the scan enable and test mode trees included
+set count [llength [$block getInsts]]
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts $log "repair_design: [expr {[llength [$block getInsts]] - $count}] cells added"
+
+# 4. setup and hold
+set count [llength [$block getInsts]]
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
+puts $log "repair_timing: [expr {[llength [$block getInsts]] - $count}] cells added"
+
+# legalize the new and resized cells only
+set movable 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        incr movable
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts $log "legalized: $movable new or resized cells"
+
+# Every net whose pins changed, or whose cells moved, is routed again.
+set after [snapshot]
+set moved {}
+dict for {name state} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+        lappend moved $name
+    }
+}
+set moved [lsort $moved]
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            if {[lsearch -sorted $moved [[$iterm getInst] getName]] >= 0} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {$touched} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+}
+puts $log "cells added, resized or moved: [llength $moved]; nets to route again: $rerouted"
+global_route -end_incremental
+global_connect
+
+# detailed route of the changed nets
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock M4-$route_top_layer
+file delete [file join $report_dir 11_eco_route_drc.rpt]
+set route_start [clock seconds]
+detailed_route -output_drc [file join $report_dir 11_eco_route_drc.rpt] -verbose 1
+set route_seconds [expr {[clock seconds] - $route_start}]
+set markers 0
+if {[file exists [file join $report_dir 11_eco_route_drc.rpt]]} {
+    set channel [open [file join $report_dir 11_eco_route_drc.rpt]]
+    foreach line [split [read $channel] \n] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $channel
+}
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+puts $log "detailed route: $route_seconds s, $markers markers, $unrouted unrouted nets"
+close $log
+write_db [file join $build_dir 11_eco.odb]
+
+# timing of the result
+extract_layout [file join $build_dir eco 11_eco_end.spef]
+report_stage 11_eco
+if {$markers > 0 || $unrouted > 0} {
+    puts "Error: ECO route left $markers markers and $unrouted unrouted nets"
+    exit 1
+}

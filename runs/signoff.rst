@@ -1,0 +1,82 @@
+Sign-off passes
+===============
+
+signoff-1: final-1 in both modes
+--------------------------------
+
+The sign-off command (``signoff`` 1.6d) judged the final-1 database and GDS
+(run final-1, flow of commit 745d691, configuration of 26b4599) in four runs
+side by side, one for each group of checks, so that the long ones shared
+the machine: timing, layout and decks on four cores each, and gate
+simulation, ``rtl``, crossings and frozen on three. The logic group's size,
+structure and equiv had passed on the same netlist before, and lock,
+design, bench, coverage and mutants pass in CI on every commit. Each run
+prints SIGNOFF FAIL or PARTIAL, since ``--only`` makes it no sign-off; the
+verdicts below are each check's own.
+
+========================  =======  ==========================================
+Check                     Verdict  Figure
+========================  =======  ==========================================
+placement                 PASS     96,331 cells, utilization 49.6%
+grid                      PASS     7 of 7 items
+macros                    PASS     11 of 11 items
+routing                   PASS     0 router markers, 453,497 um of wire
+antenna                   N/A      the kit has no antenna rules
+power                     PASS     75.8 mW, 45.7 mW of it in the SRAMs
+                                   (estimate: typical-only fakeram views)
+ir                        PASS     0.60% (3.78 mV), static, supplies at the
+                                   13 M7 pin shapes of each net (estimate)
+drc                       PASS     92 of 459 windows; 53,865 markers in 17
+                                   rules that the command does not judge
+lvs                       PASS     7 of 7 items; metal and vias traced to
+                                   the cell pins (the kit has no LVS deck)
+corners, parasitics       PASS     SS, TT and FF on the layout's extraction
+sdc, constrained          PASS     both modes
+exceptions                PASS     10 exceptions, each with a reason
+crossings                 PASS     7 of 7 items
+gatesim                   PASS     20 of 20 runs, synthesized and final
+slack                     FAIL     func: setup +30.1 ps SS, hold -4.5 ps SS
+                                   (scan_in[7] into an SI pin with no
+                                   buffer); shift: -4.41 ns, see below
+clocks                    FAIL     clock pin slew 76.5 ps at TT against 60
+                                   (6 pins of one gated leaf); port
+                                   registers within 25.6 ps of the mean
+                                   against 62.5
+electrical                FAIL     98 SE pins over the 320 ps slew limit at
+                                   SS (worst 343 ps), 280 at FF; scan_in[4]
+                                   and scan_in[7] with no port buffer
+rtl                       FAIL     1,260 of 10,166 registers' next states
+                                   and 128 of 900 SRAM inputs differ from
+                                   the RTL; 487 RTL registers unpaired
+========================  =======  ==========================================
+
+Causes found
+------------
+
+- Shift mode (slack): the functional bounds of one clk period (1.25 ns) on
+  the crossings and the reset pins also applied at the 10 ns shift period.
+  scan_in[1] enters a clk_ing chain from a port timed against clk, and
+  ``rst_n`` reaches ``res_valid`` and ``req_ready`` through the reset
+  bypass, so the bound met the 5 ns port budget. Shift mode now bounds
+  both at one shift period.
+- Hold on scan_in[7]: the scan_in ports were unread when the port buffers
+  went in at placement; two chains start with a bare port. The stitch stage
+  now puts a buffer at each scan_in pin.
+- SE slew: the scan enable tree was repaired on estimated wires with no
+  margin and came out up to 7% slow after routing. The tree and global route
+  stages now repair it with a 15% margin.
+- Clock slew: the gated ``u_ingest/head_clk`` (141 registers over 88 um)
+  got one leaf buffer up to 80 um from its sinks. The tree stage now buffers
+  clock wires over 60 um.
+- rtl: two causes in the netlist's register names. Synthesis merged each
+  top Gray pointer bit with the binary pointer's top bit, and its memory
+  passes merged neighbouring words of the lanes' ``stage_element`` and
+  ``stage_shift`` arrays into wide words (``stage_element[0][4..7]`` for the
+  RTL's ``stage_element[1][0..3]``). The check pairs registers by name, so
+  the differences spread from the unpaired registers. The RTL now keeps only
+  the low three Gray bits in registers, and synthesis maps every array to one
+  register per word before the memory passes. A check of the first change
+  alone, on a floorplan of its netlist, still found 1,109 registers
+  differing and 485 RTL registers unpaired. With both changes the ``rtl``
+  check passes on a floorplan of the new netlist (7 of 7 items, 1,088 of
+  31,720 compare points on 20,000 random cycles rather than proof).
