@@ -18,7 +18,8 @@ OPENROAD ?= openroad -no_init -no_splash -exit -threads 4
 OPENROAD_LONG ?= openroad -no_init -no_splash -exit -threads 8
 
 RTL := $(sort $(wildcard rtl/*.sv))
-SDC := $(sort $(wildcard constraints/*.sdc))
+# the flow times the functional mode only
+SDC := constraints/gre_func.sdc constraints/gre_common.sdc
 COMMON := flow/settings.tcl flow/lib.tcl
 
 LOGS := $(BUILD)/logs

@@ -12,14 +12,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk_ing]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-source [file join [file dirname [info script]] gre_common.sdc]
+# The tester holds both reset pins inactive while the chains shift. Through the test-mode bypass a reset pin
+# reaches the registers and the ready and valid outputs without a register between.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports rst_ing_n]
 
-# In shift mode both clocks come from the tester at the shift period. A crossing, scan data that enters a
-# clk_ing chain from a port timed against clk, and the reset pins, which bypass their synchronizers here,
-# are each bounded to one shift period in place of the functional period's bound above.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ing]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_ing] -to [get_clocks clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n rst_ing_n}]
+source [file join [file dirname [info script]] gre_common.sdc]
 
 # port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
@@ -30,9 +28,16 @@ set_input_delay {*}$outside -min 0 [get_ports {ing_valid ing_addr* ing_data*}]
 set_output_delay {*}$outside -max 5000 [get_ports ing_ready]
 set_output_delay {*}$outside -min 0 [get_ports ing_ready]
 
+# Chains 0 and 1 start on clk_ing flops (the stitch takes the clk_ing flops first, and its check fails
+# a chain that starts otherwise), so their scan_in ports are timed against clk_ing.
+set_input_delay {*}$outside -max 5000 [get_ports {scan_in[0] scan_in[1]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[0] scan_in[1]}]
+
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 5000 [get_ports {req_valid req_data* res_ready test_mode scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data* res_ready test_mode scan_en scan_in*}]
+set_input_delay {*}$outside -max 5000 [get_ports {req_valid req_data* res_ready test_mode scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data* res_ready test_mode scan_en}]
+set_input_delay {*}$outside -max 5000 [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_output_delay {*}$outside -max 5000 [get_ports {req_ready res_valid res_data* scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {req_ready res_valid res_data* scan_out*}]
 

@@ -302,6 +302,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     incr seen $length
 }
+# The shift-mode SDC times scan_in[0] and scan_in[1] against clk_ing and the others against clk.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set wanted [expr {$chain < 2 ? "clk_ing" : "clk"}]
+    set first [lindex $chains $chain 0]
+    if {[dict get $clocks $first] ne $wanted} {
+        lappend failures "chain $chain starts on [$first getName] of [dict get $clocks $first], the SDC times its port against $wanted"
+    }
+}
 if {$seen != [llength $scan_flops]} {
     lappend failures "$seen of [llength $scan_flops] scan flops in the chains"
 }
