@@ -171,8 +171,8 @@ check-final: $(BUILD)/final.gds
 ci-checks: $(BUILD)/final.gds
 	$(OPENROAD) tests/cases/spares_bad.tcl > $(LOGS)/spares_bad.log 2>&1 || (tail -40 $(LOGS)/spares_bad.log; exit 1)
 
-# shift through every chain of the stitched netlist, and fail a netlist with one flop bypassed
-scan-shift: $(BUILD)/7_scan.odb
+# shift through every chain of the final netlist, and fail a netlist with one flop bypassed
+scan-shift: $(BUILD)/final.gds
 	tests/scan/run.sh
 	tests/scan/run.sh --break
 

@@ -18,7 +18,8 @@ while [ $# -gt 0 ]; do
     shift
 done
 
-database=$BUILD/7_scan.odb
+# the final database by default; SCAN_DB names another, such as the stitched one
+database=${SCAN_DB:-$BUILD/final.odb}
 chains=$BUILD/reports/scan_chains.txt
 work=$BUILD/scan_shift/$mode
 models=$FLOW_HOME/platforms/asap7/verilog/stdcell
