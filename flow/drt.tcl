@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] lib.tcl]
-set_thread_count 8
+# Detailed routing runs alone on the machine, on 12 of its 15 cores.
+set_thread_count 12
 
 read_db [file join $build_dir 9_grt.odb]
 set block [ord::get_db_block]

@@ -87,53 +87,62 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts $log "port buffers: [llength $buffered_ports] [join $buffered_ports { }]"
+flush $log
 
 # 2. clock slew at register clock pins, at TT
 proc tt_slew {pin} {
-    set text [sta::with_output_to_variable report_slews -scenes TT -digits 2 $pin]
+    sta::with_output_to_variable text [list report_slews -scenes TT -digits 2 $pin]
     set worst 0.0
-    foreach {match value} [regexp -all -inline {\s(\d+\.\d+)} $text] {
+    foreach {match value} [regexp -all -inline {(\d+\.\d+)} $text] {
         set worst [expr {max($worst, $value)}]
     }
     return $worst
 }
 set slow_pins {}
 foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+        continue
+    }
     if {[get_property $pin slew_max] > 0.8 * $clock_slew_target} {
         set slew [tt_slew $pin]
         if {$slew > $clock_slew_target} {
-            lappend slow_pins [list [get_full_name $pin] $slew]
+            lappend slow_pins [list $pin $slew $inst]
         }
     }
 }
-puts $log "clock pins over $clock_slew_target ps at TT: [llength $slow_pins]"
+puts $log "register clock pins over $clock_slew_target ps at TT: [llength $slow_pins]"
 # The slow pins of each leaf net get one buffer at their centroid, fed from that net.
 set groups [dict create]
 foreach item $slow_pins {
-    lassign $item name slew
-    puts $log "  $name [format %.1f $slew] ps"
-    set pin [get_pins $name]
-    set net [get_full_name [get_nets -of_objects $pin]]
-    dict lappend groups $net $name
+    lassign $item pin slew inst
+    puts $log "  [get_full_name $pin] [format %.1f $slew] ps"
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $item
 }
 set leaf 0
-dict for {net names} $groups {
+dict for {net_name items} $groups {
     set xs {}
     set ys {}
-    foreach name $names {
-        set inst [$block findInst [file dirname $name]]
+    set pins {}
+    foreach item $items {
+        lassign $item pin slew inst
         lassign [$inst getLocation] x y
         lappend xs $x
         lappend ys $y
+        lappend pins $pin
+        set net [get_nets -of_objects $pin]
     }
     set x [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs] / $dbu}]
     set y [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys] / $dbu}]
-    insert_buffer -net [get_nets $net] -load_pins [get_pins $names] -buffer_cell BUFx8_ASAP7_75t_L \
+    insert_buffer -net $net -load_pins $pins -buffer_cell BUFx8_ASAP7_75t_L \
         -location [list $x $y] -buffer_name eco_clkleaf$leaf -net_name eco_clkleaf${leaf}_net
-    [$block findNet eco_clkleaf${leaf}_net] setSigType CLOCK
-    puts $log "  leaf buffer eco_clkleaf$leaf on $net for [llength $names] pins at [format {%.1f %.1f} $x $y]"
+    set leaf_net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
+    $leaf_net setSigType CLOCK
+    puts $log "  leaf buffer eco_clkleaf$leaf on $net_name for [llength $pins] pins at [format {%.1f %.1f} $x $y],\
+        new net [$leaf_net getName]"
     incr leaf
 }
+flush $log
 
 # 3. slew and capacitance, with the scan enable and test mode trees included
 set count [llength [$block getInsts]]
@@ -177,6 +186,7 @@ dict for {name state} $after {
 }
 set moved [lsort $moved]
 set rerouted 0
+set touched_nets [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
@@ -196,12 +206,34 @@ foreach net [$block getNets] {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
+        dict set touched_nets $name 1
         incr rerouted
     }
 }
 puts $log "cells added, resized or moved: [llength $moved]; nets to route again: $rerouted"
+flush $log
 global_route -end_incremental
 global_connect
+
+# The detailed router routes every net that has guides, wired or not, and the routed database keeps the
+# guides of global route. Only the nets to route again keep theirs.
+set unguided {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[dict exists $touched_nets [$net getName]]} {
+        if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend unguided [$net getName]
+        }
+    } else {
+        $net clearGuides
+    }
+}
+if {[llength $unguided]} {
+    puts "Error: [llength $unguided] changed nets have no global route: [lrange $unguided 0 9]"
+    exit 1
+}
 
 # detailed route of the changed nets
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock M4-$route_top_layer

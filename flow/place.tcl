@@ -29,11 +29,37 @@ proc kept_nets {} {
 }
 
 set kept_drivers {}
+set kept_pins {}
 foreach net [kept_nets] {
-    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+    set db_net [sta::sta_to_db_net $net]
+    foreach iterm [$db_net getITerms] {
         if {[$iterm isOutputSignal]} {
             lappend kept_drivers [$iterm getInst]
+            lappend kept_pins [list [$db_net getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
         }
+    }
+}
+
+# Buffering a kept net can leave its name on a net away from the driver, or drop it. The name is put back on
+# the driver's output net after each repair.
+proc restore_kept_names {} {
+    foreach item $::kept_pins {
+        lassign $item name inst_name pin
+        set inst [$::block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            puts "Error: $inst_name, the driver of kept net $name, was removed"
+            exit 1
+        }
+        set net [[$inst findITerm $pin] getNet]
+        if {[$net getName] eq $name} {
+            continue
+        }
+        set holder [$::block findNet $name]
+        if {$holder ne "NULL"} {
+            $holder rename [$holder getName]_moved
+        }
+        puts "kept net $name: name put back on the output of $inst_name (was [$net getName])"
+        $net rename $name
     }
 }
 foreach inst $kept_drivers {
@@ -59,11 +85,13 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement
+restore_kept_names
 
 # setup repair at SS
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
+restore_kept_names
 optimize_mirroring
 global_connect
 estimate_parasitics -placement
