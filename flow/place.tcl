@@ -12,9 +12,9 @@ if {![check_setup -verbose]} {
     exit 1
 }
 
-# The respin ties into these nets by name. Their drivers are dont_touch while the synthesis buffers go, so
-# that no removal merges a kept net into a neighbour and loses the name. A later resize or buffer keeps the
-# name at the driver, which the check at the end confirms.
+# The respin ties into these nets by name. Their drivers are dont_touch, so that no removal merges a kept
+# net into a neighbour and loses the name. A later buffer keeps the name at the driver, which the check at
+# the end confirms.
 proc kept_nets {} {
     set found {}
     foreach pattern {coef_oor_i coef_oor_q coef_i[*] coef_q[*] *recip_clamp *recip_in_valid *res_load core_rst} {
@@ -62,13 +62,12 @@ proc restore_kept_names {} {
         $net rename $name
     }
 }
+# The drivers stay dont_touch through the rest of the flow: u_seq/res_load is driven by a buffer, which
+# repair_design removed when it was free.
 foreach inst $kept_drivers {
     $inst setDoNotTouch 1
 }
 remove_buffers
-foreach inst $kept_drivers {
-    $inst setDoNotTouch 0
-}
 
 # port buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_L
