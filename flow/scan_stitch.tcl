@@ -302,12 +302,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     incr seen $length
 }
-# The shift-mode SDC times scan_in[0] and scan_in[1] against clk_ing and the others against clk.
+# The shift-mode SDC times scan_in[0], scan_in[1] and scan_out[0] against clk_ing and the other scan ports
+# against clk.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set wanted [expr {$chain < 2 ? "clk_ing" : "clk"}]
     set first [lindex $chains $chain 0]
     if {[dict get $clocks $first] ne $wanted} {
         lappend failures "chain $chain starts on [$first getName] of [dict get $clocks $first], the SDC times its port against $wanted"
+    }
+    set wanted [expr {$chain < 1 ? "clk_ing" : "clk"}]
+    set last [lindex $chains $chain end]
+    if {[dict get $clocks $last] ne $wanted} {
+        lappend failures "chain $chain ends on [$last getName] of [dict get $clocks $last], the SDC times its port against $wanted"
     }
 }
 if {$seen != [llength $scan_flops]} {
