@@ -51,7 +51,12 @@ foreach net [$block getNets] {
     }
 }
 
-extract_layout [file join $build_dir eco 11_eco_start.spef]
+set start_spef [file join $build_dir eco 11_eco_start.spef]
+set ::env(EXTRACT_DB) [file join $build_dir 10_route.odb]
+set ::env(EXTRACT_SPEF) $start_spef
+exec openroad -no_init -no_splash -exit -threads $threads [file join $project_dir flow extract_db.tcl] \
+    > [file join $build_dir logs 11_eco_extract.log] 2>@1
+read_layout_spef $start_spef
 report_stage 11_eco_start
 set log [open [file join $report_dir 11_eco_edits.txt] w]
 
@@ -236,6 +241,12 @@ if {[llength $unguided]} {
 }
 
 # detailed route of the changed nets
+if {$rerouted == 0} {
+    puts $log "no edit: the routed database passes through unchanged"
+    close $log
+    write_db [file join $build_dir 11_eco.odb]
+    exit 0
+}
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock M4-$route_top_layer
 file delete [file join $report_dir 11_eco_route_drc.rpt]
 set route_start [clock seconds]

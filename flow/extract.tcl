@@ -1,7 +1,7 @@
 # Extraction with the kit's rules, for the stages after detailed routing. The technology LEF gives the cut
 # layers no resistance, so each takes the via resistance of the platform's setRC.tcl (kohm there, ohm in the
 # database) before extraction. The SPEF is then read for every corner.
-proc extract_layout {spef} {
+proc extract_spef {spef} {
     set channel [open [file join $::platform_dir setRC.tcl]]
     set text [read $channel]
     close $channel
@@ -18,6 +18,16 @@ proc extract_layout {spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
     write_spef $spef
+}
+
+# Extraction alters the database's wires (the router's patches go), so a session that writes or routes the
+# database afterwards extracts in a child session and only reads the SPEF.
+proc extract_layout {spef} {
+    extract_spef $spef
+    read_layout_spef $spef
+}
+
+proc read_layout_spef {spef} {
     foreach corner $::corners {
         read_spef -corner $corner $spef
     }

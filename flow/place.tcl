@@ -12,9 +12,10 @@ if {![check_setup -verbose]} {
     exit 1
 }
 
-# The respin ties into these nets by name. Their drivers are dont_touch, so that no removal merges a kept
-# net into a neighbour and loses the name. A later buffer keeps the name at the driver, which the check at
-# the end confirms.
+# The respin ties into these nets by name. Each name is held on the output of its logical driver, found
+# through any buffers in front of the net, and put back there after every step that removes or adds buffers.
+# (u_seq/res_load is driven by a buffer, which repair_design removes; dont_touch on it stops repair_design
+# with RSZ-3006 where the cells that it drives need a buffer.)
 proc kept_nets {} {
     set found {}
     foreach pattern {coef_oor_i coef_oor_q coef_i[*] coef_q[*] *recip_clamp *recip_in_valid *res_load core_rst} {
@@ -28,20 +29,40 @@ proc kept_nets {} {
     return $found
 }
 
-set kept_drivers {}
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
 set kept_pins {}
 foreach net [kept_nets] {
     set db_net [sta::sta_to_db_net $net]
-    foreach iterm [$db_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend kept_drivers [$iterm getInst]
-            lappend kept_pins [list [$db_net getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-        }
+    set name [$db_net getName]
+    set iterm [driver_iterm $db_net]
+    while {$iterm ne "NULL" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set input [[$iterm getInst] findITerm A]
+        set iterm [driver_iterm [$input getNet]]
     }
+    if {$iterm eq "NULL"} {
+        puts "Error: kept net $name has no logical driver"
+        exit 1
+    }
+    lappend kept_pins [list $name [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
 }
 
-# Buffering a kept net can leave its name on a net away from the driver, or drop it. The name is put back on
-# the driver's output net after each repair.
 proc restore_kept_names {} {
     foreach item $::kept_pins {
         lassign $item name inst_name pin
@@ -58,16 +79,13 @@ proc restore_kept_names {} {
         if {$holder ne "NULL"} {
             $holder rename [$holder getName]_moved
         }
-        puts "kept net $name: name put back on the output of $inst_name (was [$net getName])"
+        puts "kept net $name: name on the output of $inst_name (was [$net getName])"
         $net rename $name
     }
 }
-# The drivers stay dont_touch through the rest of the flow: u_seq/res_load is driven by a buffer, which
-# repair_design removed when it was free.
-foreach inst $kept_drivers {
-    $inst setDoNotTouch 1
-}
+
 remove_buffers
+restore_kept_names
 
 # port buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_L
