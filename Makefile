@@ -81,7 +81,7 @@ $(BUILD)/10_route.digest: $(BUILD)/9_grt.odb FORCE
 	$(call digest,$(BUILD)/9_grt.odb flow/drt.tcl $(COMMON))
 
 $(BUILD)/11_eco.digest: $(BUILD)/10_route.odb FORCE
-	$(call digest,$(BUILD)/10_route.odb flow/eco.tcl flow/extract.tcl $(SDC) $(COMMON))
+	$(call digest,$(BUILD)/10_route.odb flow/eco.tcl flow/extract.tcl flow/extract_db.tcl $(SDC) $(COMMON))
 
 $(BUILD)/final.digest: $(BUILD)/11_eco.odb FORCE
 	$(call digest,$(BUILD)/11_eco.odb flow/final.tcl flow/extract.tcl $(COMMON))
