@@ -92,5 +92,16 @@ estimate.
      - 96,331
      - 13,013
 
+   * - signoff-1
+     - final-1 database; configuration of 26b4599
+     - sign-off of final-1, check group by check group
+     - +30.1 (SS, sign-off extraction); shift mode -4.41 ns
+     - 0 in func
+     - -4.5 at SS, +2.1 at FF (scan_in[7])
+     - 0
+     - DRC passes (92 of 459 windows), LVS passes
+     - 96,331
+     - 12,812 (sign-off placement figure)
+
 Records: place (place-1 and place-2), rtl_freeze, cts_route (cts-2, grt-2,
-route-1 and final-1).
+route-1 and final-1), signoff (signoff-1).
