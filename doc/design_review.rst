@@ -45,7 +45,9 @@ test or run that covers the fix; "open" means that it has not run yet.
        reset from one register after them, clock gates on during reset.
      - Bench runs ``reset_core``, ``reset_ingest`` and ``reset_both``, and a
        test-mode reset in every run; the four-state simulation from all-X
-       (``tests/xcheck``). All pass.
+       (``tests/xcheck``), which also fails on a copy with a reset removed.
+       All pass, on the RTL after the Gray pointer change too. Sign-off
+       crossings passes on the final-1 netlist (run signoff-1).
    * - R4
      - Saturating raw upper bits needs 4W + 18 gates, over 30 for the W that
        small basis vectors need, and the spares would sit 45 to 68 um from a
@@ -55,9 +57,12 @@ test or run that covers the fix; "open" means that it has not run yet.
        and a few inverters on the broadcast stage, which keeps 300 ps of
        slack at SS; a spare cluster beside the quantizer register.
      - Spare cluster of 20 AO22, 4 NOR2 and 4 inverters placed beside the
-       quantizer register (run stitch-1); the kept nets survive synthesis
-       and placement. Trial run of the change 1 script on the routed base
-       (open).
+       quantizer register (run stitch-1), and still there on the final-1
+       database: ``flow/check_spares.tcl`` finds all 20 AO22 within 5.3 um
+       and the 8 NOR2 or inverters within 4.9 um of the coefficient flops.
+       The kept nets survive synthesis and placement, where the placement
+       stage keeps each name on its logical driver. Trial run of the change
+       1 script on the routed base (open).
    * - R5
      - A sticky bit from the bare range flag reads 1 after reset, because the
        reciprocal's input is 0, and bit 63 driven straight to the port
@@ -65,8 +70,9 @@ test or run that covers the fix; "open" means that it has not run yet.
      - moderate
      - Clamp condition qualified by the input strobe; bit 63 from a spare
        flop loaded with the result register; spare flops beside it.
-     - Four spare flops placed beside the result register (run stitch-1);
-       respin bench runs (open).
+     - Spare flops beside the result register: 5 within 2.5 um of its
+       center on the final-1 database (``flow/check_spares.tcl``); respin
+       bench runs (open).
    * - R6
      - Three lanes take 792 cycles a group; five need 13 macros and leave 7
        loop cycles; six leave 5 loop cycles against the 6 needed.
@@ -87,9 +93,11 @@ test or run that covers the fix; "open" means that it has not run yet.
      - moderate
      - About 2% inserted at placement; count and distance checked on the
        final database.
-     - 1,955 spares (2.21%) inserted at placement (run stitch-1);
-       ``flow/check_spares.tcl`` in ``make signoff`` on the final database,
-       which fails on broken copies (final run open).
+     - 1,955 spares (2.21%) inserted at placement (run stitch-1). On the
+       final-1 database ``flow/check_spares.tcl`` (in ``make signoff``, and
+       failing on the broken copies of ``tests/cases/spares_bad.tcl``) counts
+       1,955 of 96,331 cells (2.03%) and puts every cell within 18.58 um of
+       a full group.
    * - S1
      - At the top of the shifter's range a coefficient of +600 + 5j wraps to
        -424 in I; saturating by bit 9 then gives -512, and one shared flag
