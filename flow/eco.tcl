@@ -222,23 +222,26 @@ global_connect
 
 # The detailed router routes every net that has guides, wired or not, and the routed database keeps the
 # guides of global route. Only the nets to route again keep theirs.
-set unguided {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {[dict exists $touched_nets [$net getName]]} {
-        if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            lappend unguided [$net getName]
+proc keep_guides_of_touched {} {
+    set unguided {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
         }
-    } else {
-        $net clearGuides
+        if {[dict exists $::touched_nets [$net getName]]} {
+            if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                lappend unguided [$net getName]
+            }
+        } else {
+            $net clearGuides
+        }
+    }
+    if {[llength $unguided]} {
+        puts "Error: [llength $unguided] changed nets have no global route: [lrange $unguided 0 9]"
+        exit 1
     }
 }
-if {[llength $unguided]} {
-    puts "Error: [llength $unguided] changed nets have no global route: [lrange $unguided 0 9]"
-    exit 1
-}
+keep_guides_of_touched
 
 # detailed route of the changed nets
 if {$rerouted == 0} {
@@ -248,9 +251,56 @@ if {$rerouted == 0} {
     exit 0
 }
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock M4-$route_top_layer
-file delete [file join $report_dir 11_eco_route_drc.rpt]
 set route_start [clock seconds]
-detailed_route -output_drc [file join $report_dir 11_eco_route_drc.rpt] -verbose 1
+# The router can stop with DRT-1231 on a pin that the wires of untouched nets have closed (closing notes:
+# seen on ASAP7). Every net of that pin's cell then loses its wires and gets a global route, and the route
+# runs again, three times at most.
+for {set attempt 1} {1} {incr attempt} {
+    file delete [file join $report_dir 11_eco_route_drc.rpt]
+    set tee [file join $build_dir eco route_$attempt.log]
+    utl::teeFileBegin $tee
+    set failed [catch {detailed_route -output_drc [file join $report_dir 11_eco_route_drc.rpt] -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} {
+        break
+    }
+    set channel [open $tee]
+    set text [read $channel]
+    close $channel
+    set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]
+    set pins [lsort -unique $pins]
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt >= 3} {
+        puts "Error: detailed route, attempt $attempt: $message"
+        exit 1
+    }
+    puts $log "detailed route attempt $attempt stopped with DRT-1231 on [join $pins {, }]"
+    global_route -start_incremental
+    foreach pin $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+            puts "Error: no cell for pin $pin"
+            exit 1
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            # disconnecting and connecting a pin marks the net for the incremental global route
+            $iterm disconnect
+            $iterm connect $net
+            dict set touched_nets [$net getName] 1
+            puts $log "  net [$net getName] of [$inst getName] routed again"
+        }
+    }
+    global_route -end_incremental
+    keep_guides_of_touched
+    flush $log
+}
 set route_seconds [expr {[clock seconds] - $route_start}]
 set markers 0
 if {[file exists [file join $report_dir 11_eco_route_drc.rpt]]} {
