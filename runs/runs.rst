@@ -103,5 +103,36 @@ estimate.
      - 96,331
      - 12,812 (sign-off placement figure)
 
+   * - place-3
+     - ccebbff
+     - global placement (netlist after the Gray pointer change)
+     - +95.1 / +866
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - 88,156
+     - 12,094
+   * - cts-3
+     - 2d5ae45
+     - clock tree and repair
+     - +52.0 / +826
+     - 0
+     - +9.0
+     - not routed
+     - not routed
+     - 95,696
+     - 12,980
+   * - grt-3
+     - 2d5ae45
+     - global route and repair
+     - +7.9 (scan_out[7]), +13.4 (registers) / +824
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - 95,908
+     - 12,996
+
 Records: place (place-1 and place-2), rtl_freeze, cts_route (cts-2, grt-2,
 route-1 and final-1), signoff (signoff-1).
