@@ -232,7 +232,14 @@ proc keep_guides_of_touched {} {
             if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
                 lappend unguided [$net getName]
             }
-        } else {
+        } elseif {[llength [$net getGuides]]} {
+            set saved {}
+            foreach guide [$net getGuides] {
+                set box [$guide getBox]
+                lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
+                                   [$box yMax] [$guide isCongested]]
+            }
+            dict set ::saved_guides [$net getName] $saved
             $net clearGuides
         }
     }
@@ -241,6 +248,7 @@ proc keep_guides_of_touched {} {
         exit 1
     }
 }
+set saved_guides [dict create]
 keep_guides_of_touched
 
 # detailed route of the changed nets
@@ -274,7 +282,6 @@ for {set attempt 1} {1} {incr attempt} {
         exit 1
     }
     puts $log "detailed route attempt $attempt stopped with DRT-1231 on [join $pins {, }]"
-    global_route -start_incremental
     foreach pin $pins {
         set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
         if {$inst eq "NULL"} {
@@ -290,14 +297,18 @@ for {set attempt 1} {1} {incr attempt} {
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
             }
-            # disconnecting and connecting a pin marks the net for the incremental global route
-            $iterm disconnect
-            $iterm connect $net
+            # the net takes back the guides of global route that it had before the first attempt
+            if {[dict exists $saved_guides [$net getName]]} {
+                foreach guide [dict get $saved_guides [$net getName]] {
+                    lassign $guide layer via_layer x0 y0 x1 y1 congested
+                    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+                }
+                dict unset saved_guides [$net getName]
+            }
             dict set touched_nets [$net getName] 1
             puts $log "  net [$net getName] of [$inst getName] routed again"
         }
     }
-    global_route -end_incremental
     keep_guides_of_touched
     flush $log
 }
