@@ -83,8 +83,12 @@ $(BUILD)/10_route.digest: $(BUILD)/9_grt.odb FORCE
 $(BUILD)/11_eco.digest: $(BUILD)/10_route.odb FORCE
 	$(call digest,$(BUILD)/10_route.odb flow/eco.tcl flow/extract.tcl flow/extract_db.tcl $(SDC) $(COMMON))
 
-$(BUILD)/final.digest: $(BUILD)/11_eco.odb FORCE
-	$(call digest,$(BUILD)/11_eco.odb flow/final.tcl flow/extract.tcl $(COMMON))
+# The final stage fills FINAL_FROM: the routed database, until the ECO stage's detailed route converges
+# (runs/signoff.rst, eco-1); FINAL_FROM=11_eco takes the ECO's database instead.
+FINAL_FROM ?= 10_route
+export FINAL_FROM
+$(BUILD)/final.digest: $(BUILD)/$(FINAL_FROM).odb FORCE
+	$(call digest,$(BUILD)/$(FINAL_FROM).odb flow/final.tcl flow/extract.tcl $(COMMON))
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.digest
 	$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)

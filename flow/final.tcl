@@ -2,7 +2,8 @@ source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 set_thread_count 8
 
-read_db [file join $build_dir 11_eco.odb]
+# FINAL_FROM names the stage database to fill (see the Makefile)
+read_db [file join $build_dir $::env(FINAL_FROM).odb]
 read_libraries
 set block [ord::get_db_block]
 
