@@ -134,5 +134,37 @@ estimate.
      - 95,908
      - 12,996
 
+   * - route-2
+     - 2d5ae45 (drt.tcl of 9e3a5a7)
+     - detailed route, 12 threads, 2,966 s
+     - +36.2 / +853 (flow extraction)
+     - 0
+     - -5.5 at FF (scan paths)
+     - 0
+     - 0 router markers
+     - 95,908
+     - 12,996
+   * - eco-1
+     - 030c5de
+     - ECO on route-2: 81 cells, 162 nets; route stopped, not converging
+     - not timed after the edits
+     - not timed
+     - not timed
+     - 0
+     - 5 markers for 15 passes, 96 at the 35th
+     - 95,989
+     - not measured
+   * - final-2
+     - 30fcea0
+     - fill and GDS of route-2
+     - +36.2 / +853 (flow extraction)
+     - 0
+     - -5.5 at FF
+     - 0
+     - 0 router markers
+     - 95,908
+     - 12,996
+
 Records: place (place-1 and place-2), rtl_freeze, cts_route (cts-2, grt-2,
-route-1 and final-1), signoff (signoff-1).
+route-1 and final-1), signoff (signoff-1, route-2, eco-1 and the sign-off of
+final-2).

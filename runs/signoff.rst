@@ -80,3 +80,28 @@ Causes found
   differing and 485 RTL registers unpaired. With both changes the ``rtl``
   check passes on a floorplan of the new netlist (7 of 7 items, 1,088 of
   31,720 compare points on 20,000 random cycles rather than proof).
+
+Rebuild: route-2 and eco-1
+--------------------------
+
+The layout was built again from synthesis with the fixes above (runs
+place-3, cts-3 and grt-3 in runs/runs.rst). Detailed routing (route-2, 12
+threads) took 2,966 s and ended with 0 router markers and 0 unrouted nets.
+On the flow's extraction (kit rules, via resistance from the platform's
+setRC.tcl) the routed database has setup +36.2 ps at SS
+(``u_reduce/prod_i[24]``) and hold -5.5 ps at FF, on scan paths
+(``spare_r12c10_sdfh/SI``, ``g_lane[2].u_lane/chan1_wdata[24]/SI``) and one
+data path (-2.0 ps).
+
+The ECO stage (eco-1, ``flow/eco.tcl``) found no bare port and no clock pin
+over 52 ps at TT, so the stitch and tree fixes held. It added 2 buffers for
+slew and 79 for hold, legalized 81 cells and routed 162 nets again. Its
+detailed route did not converge: 114 markers after the first pass, 5 from
+the second pass to the 16th, then 32, 62 and 96 by the 35th, where it was
+stopped. Two trials on final-1 before it had shown two traps of routing a
+routed database again: extraction in the same session altered the wires
+(2.2 million markers), and the router stopped with DRT-1231 on a pin that
+untouched wires had closed. The stage now extracts in a child session and
+retries DRT-1231; the persistent markers of eco-1 are not understood yet,
+and the stage stays out of the chain: ``make final`` fills route-2
+(``FINAL_FROM``), so the hold misses stand.
