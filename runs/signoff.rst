@@ -105,3 +105,58 @@ untouched wires had closed. The stage now extracts in a child session and
 retries DRT-1231; the persistent markers of eco-1 are not understood yet,
 and the stage stays out of the chain: ``make final`` fills route-2
 (``FINAL_FROM``), so the hold misses stand.
+
+signoff-2: the whole run on final-2
+-----------------------------------
+
+``signoff run signoff/gre.toml --record`` (12 cores, 41 minutes) judged
+final-2 with the configuration, constraints and RTL of commit 33a7221. It
+wrote runs/signoff.csv. The verdict is SIGNOFF FAIL: 24 checks pass, frozen,
+antenna, rebuilt, levels and faults have nothing to judge, and rtl, slack,
+clocks, electrical and record fail. Of those, rtl, clocks and record fail
+only on pending rows of signoff-1 under which nothing fails any more, which
+the command reports as a fault of the list; the list now holds the two real
+misses alone.
+
+==============  =======  ===================================================
+Check           Verdict  Figure
+==============  =======  ===================================================
+design, bench   PASS     14 and 14 items; 576 cycles per group
+coverage        PASS     3 of 3 items
+mutants         PASS     2 of 2 items
+gatesim         PASS     20 of 20 runs on the synthesized and final netlists
+size            PASS     93,160 cells synthesized, 85,351 logic cells
+structure       PASS     7 of 7 items
+equiv           PASS     6 of 6 items
+rtl             PASS     on its items; stale pending rows only
+crossings       PASS     7 of 7 items
+placement       PASS     95,908 cells, utilization 49.5%
+grid, macros    PASS     7 and 11 items
+routing         PASS     0 router markers, 452,033 um of wire
+power           PASS     75.8 mW, 45.7 mW of it in the SRAMs (estimate)
+ir              PASS     0.76% (4.8 mV), supplies at the M7 pin shapes
+                         (estimate)
+drc             PASS     92 of 459 windows
+lvs             PASS     7 of 7 items
+slack           FAIL     setup +36.2 ps at SS (func), +0.93 ns (shift);
+                         hold +12.7 ps at SS, +6.4 ps at TT, -5.5 ps at FF
+                         (7 endpoints, 19.2 ps in all)
+clocks          PASS     on its items: clock pin slew 37.5 ps at TT (limit
+                         60); port registers within 41.9 ps of the mean
+                         (limit 62.5); stale pending row only
+electrical      FAIL     19 SE pins over 320 ps at FF (worst 336 ps)
+sdc, constrained, exceptions  PASS  both modes, 12 exceptions with reasons
+goals           PASS     576 cycles per group against 640
+record          PASS     on its item (written by this run); stale row only
+==============  =======  ===================================================
+
+The project's own checks on final-2 (``make check-final ci-checks
+scan-shift views``): 1,941 spare cells of 95,908 (2.02%), every cell within
+19.93 um of a full group, 21 AO22 and 8 NOR2 or inverters at the quantizer
+register, 5 spare flops at the result register, 27 SLVT cells (0.03%), the
+floorplan check with 8 chains of 1,280 to 1,281 flops, the broken-copy cases,
+the scan shift through all chains (and its failure on a bypassed flop), and
+the per-corner views all pass. The project's clock report (late rising edge
+at the register clock pins, flow extraction, SS): clk 363 to 479 ps, mean
+440 ps, skew 116 ps; clk_ing 210 to 249 ps, skew 39 ps. At FF: clk 217 to
+291 ps, clk_ing 113 to 139 ps.
