@@ -118,37 +118,38 @@ only on pending rows of signoff-1 under which nothing fails any more, which
 the command reports as a fault of the list; the list now holds the two real
 misses alone.
 
-==============  =======  ===================================================
-Check           Verdict  Figure
-==============  =======  ===================================================
-design, bench   PASS     14 and 14 items; 576 cycles per group
-coverage        PASS     3 of 3 items
-mutants         PASS     2 of 2 items
-gatesim         PASS     20 of 20 runs on the synthesized and final netlists
-size            PASS     93,160 cells synthesized, 85,351 logic cells
-structure       PASS     7 of 7 items
-equiv           PASS     6 of 6 items
-rtl             PASS     on its items; stale pending rows only
-crossings       PASS     7 of 7 items
-placement       PASS     95,908 cells, utilization 49.5%
-grid, macros    PASS     7 and 11 items
-routing         PASS     0 router markers, 452,033 um of wire
-power           PASS     75.8 mW, 45.7 mW of it in the SRAMs (estimate)
-ir              PASS     0.76% (4.8 mV), supplies at the M7 pin shapes
-                         (estimate)
-drc             PASS     92 of 459 windows
-lvs             PASS     7 of 7 items
-slack           FAIL     setup +36.2 ps at SS (func), +0.93 ns (shift);
-                         hold +12.7 ps at SS, +6.4 ps at TT, -5.5 ps at FF
-                         (7 endpoints, 19.2 ps in all)
-clocks          PASS     on its items: clock pin slew 37.5 ps at TT (limit
-                         60); port registers within 41.9 ps of the mean
-                         (limit 62.5); stale pending row only
-electrical      FAIL     19 SE pins over 320 ps at FF (worst 336 ps)
-sdc, constrained, exceptions  PASS  both modes, 12 exceptions with reasons
-goals           PASS     576 cycles per group against 640
-record          PASS     on its item (written by this run); stale row only
-==============  =======  ===================================================
+============================  =======  ===================================================
+Check                         Verdict  Figure
+============================  =======  ===================================================
+design, bench                 PASS     14 and 14 items; 576 cycles per group
+coverage                      PASS     3 of 3 items
+mutants                       PASS     2 of 2 items
+gatesim                       PASS     20 of 20 runs on the synthesized and final netlists
+size                          PASS     93,160 cells synthesized, 85,351 logic cells
+structure                     PASS     7 of 7 items
+equiv                         PASS     6 of 6 items
+rtl                           FAIL     every item of its own passes; fails on the two stale
+                                       pending rows of signoff-1
+crossings                     PASS     7 of 7 items
+placement                     PASS     95,908 cells, utilization 49.5%
+grid, macros                  PASS     7 and 11 items
+routing                       PASS     0 router markers, 452,033 um of wire
+power                         PASS     75.8 mW, 45.7 mW of it in the SRAMs (estimate)
+ir                            PASS     0.76% (4.8 mV), supplies at the M7 pin shapes
+                                       (estimate)
+drc                           PASS     92 of 459 windows
+lvs                           PASS     7 of 7 items
+slack                         FAIL     setup +36.2 ps at SS (func), +0.93 ns (shift);
+                                       hold +12.7 ps at SS, +6.4 ps at TT, -5.5 ps at FF
+                                       (7 endpoints, 19.2 ps in all)
+clocks                        FAIL     every item of its own passes: clock pin slew 37.5 ps
+                                       at TT (limit 60), port registers within 41.9 ps of
+                                       the mean (limit 62.5); fails on a stale pending row
+electrical                    FAIL     19 SE pins over 320 ps at FF (worst 336 ps)
+sdc, constrained, exceptions  PASS     both modes, 12 exceptions with reasons
+goals                         PASS     576 cycles per group against 640
+record                        FAIL     written by this run; fails on a stale pending row
+============================  =======  ===================================================
 
 The project's own checks on final-2 (``make check-final ci-checks
 scan-shift views``): 1,941 spare cells of 95,908 (2.02%), every cell within
