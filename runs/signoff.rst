@@ -161,3 +161,8 @@ the per-corner views all pass. The project's clock report (late rising edge
 at the register clock pins, flow extraction, SS): clk 363 to 479 ps, mean
 440 ps, skew 116 ps; clk_ing 210 to 249 ps, skew 39 ps. At FF: clk 217 to
 291 ps, clk_ing 113 to 139 ps.
+
+With the corrected list, a run of the checks that it touches (``--only
+slack,clocks,electrical,rtl,record``, 14 cores) on the same final-2 gives
+``rtl`` PASS (7 of 7 items), and ``slack`` and ``electrical`` OPEN on the two
+rows alone.
