@@ -164,5 +164,6 @@ at the register clock pins, flow extraction, SS): clk 363 to 479 ps, mean
 
 With the corrected list, a run of the checks that it touches (``--only
 slack,clocks,electrical,rtl,record``, 14 cores) on the same final-2 gives
-``rtl`` PASS (7 of 7 items), and ``slack`` and ``electrical`` OPEN on the two
-rows alone.
+``rtl`` PASS (7 of 7 items), ``clocks`` PASS (16 of 16), ``record`` PASS
+(4 of 4, against the record of signoff-2), and ``slack`` and ``electrical``
+OPEN on the two rows alone (SIGNOFF PARTIAL, as ``--only`` makes it).
