@@ -83,9 +83,9 @@ $(BUILD)/10_route.digest: $(BUILD)/9_grt.odb FORCE
 $(BUILD)/11_eco.digest: $(BUILD)/10_route.odb FORCE
 	$(call digest,$(BUILD)/10_route.odb flow/eco.tcl flow/extract.tcl flow/extract_db.tcl $(SDC) $(COMMON))
 
-# The final stage fills FINAL_FROM: the routed database, until the ECO stage's detailed route converges
-# (runs/signoff.rst, eco-1); FINAL_FROM=11_eco takes the ECO's database instead.
-FINAL_FROM ?= 10_route
+# The final stage fills FINAL_FROM: the ECO stage's database, which passes the routed database through
+# unchanged where the extracted layout shows no miss; FINAL_FROM=10_route skips the ECO.
+FINAL_FROM ?= 11_eco
 export FINAL_FROM
 $(BUILD)/final.digest: $(BUILD)/$(FINAL_FROM).odb FORCE
 	$(call digest,$(BUILD)/$(FINAL_FROM).odb flow/final.tcl flow/extract.tcl $(COMMON))

@@ -3,17 +3,26 @@
 # extracted layout shows the miss, so a clean database passes through with no edit:
 #   - input ports whose net reaches logic with no buffer get one at the pin;
 #   - register clock pins whose slew at TT is over clock_slew_target get a leaf buffer among them;
+#   - nets whose slew at a load pin is over split_slew_target at any corner have their loads split in groups
+#     along the net's longer side, each group behind a buffer at its centre. On final-2 these were the scan
+#     enable tree's nets in lane 0: BUFx24 drivers with 60 to 86 loads, 20 ps at the driver and up to 336 ps
+#     at the far loads at FF, so the slew is the wire's, and sizing the driver does not help;
 #   - slew and capacitance, with the scan enable and test mode trees included, by repair_design;
 #   - setup and hold at every corner by repair_timing.
-# Cells that existed before are locked while the new and resized ones are legalized, every net whose pins
-# changed or moved loses its wires, and only those are routed again.
+# Cells that existed before are locked while the new and resized ones are legalized. The detailed route of
+# only the changed nets did not converge on route-2 (eco-1: 5 markers held from pass 2 to 16, then 96 by
+# pass 35), so every signal wire is destroyed and the whole block is routed again on the guides of global
+# route, which the changed nets get anew from an incremental global route.
 source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 set_thread_count 8
 set corners {SS FF TT}
 
 set clock_slew_target 52.0
-set hold_margin 5
+# the cells' max_transition is 320 ps at every corner; a split leaves the rest for routing to change
+set split_slew_target 272.0
+set split_groups 3
+set hold_margin 10
 set setup_margin 5
 
 read_db [file join $build_dir 10_route.odb]
@@ -149,14 +158,79 @@ dict for {net_name items} $groups {
 }
 flush $log
 
-# 3. slew and capacitance, with the scan enable and test mode trees included
+# 3. wire-dominated slew: loads split in groups behind new buffers
+unset_case_analysis [get_ports {scan_en test_mode}]
+set slow_nets [dict create]
+foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+        continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $split_slew_target} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] in {CLOCK POWER GROUND}} {
+        continue
+    }
+    set name [$db_net getName]
+    if {![dict exists $slow_nets $name] || [lindex [dict get $slow_nets $name] 1] < $slew} {
+        dict set slow_nets $name [list $net $slew]
+    }
+}
+puts $log "nets with a load over $split_slew_target ps: [dict size $slow_nets]"
+set split 0
+dict for {name item} $slow_nets {
+    lassign $item sta_net slew
+    set loads {}
+    foreach pin [get_pins -of_objects $sta_net -filter "direction==input"] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $loads] < 2 * $split_groups} {
+        puts $log "  $name: [format %.1f $slew] ps with [llength $loads] loads, left to repair_design"
+        continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$span_x >= $span_y ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set size [expr {int(ceil(double([llength $loads]) / $split_groups))}]
+    set groups {}
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set gx [expr {double([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]) / [llength $group] / $dbu}]
+        set gy [expr {double([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]]) / [llength $group] / $dbu}]
+        set pins [lmap load $group {lindex $load 0}]
+        insert_buffer -net $sta_net -load_pins $pins -buffer_cell BUFx12f_ASAP7_75t_L -location [list $gx $gy] \
+            -buffer_name eco_split$split -net_name eco_split${split}_net
+        lappend groups "[llength $group] at [format {%.1f %.1f} $gx $gy]"
+        incr split
+    }
+    puts $log "  $name: [format %.1f $slew] ps, [llength $loads] loads split: [join $groups {; }]"
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts $log "split buffers: $split"
+flush $log
+
+# 4. slew and capacitance, with the scan enable and test mode trees included
 set count [llength [$block getInsts]]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts $log "repair_design: [expr {[llength [$block getInsts]] - $count}] cells added"
 
-# 4. setup and hold
+# 5. setup and hold
 set count [llength [$block getInsts]]
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
 puts $log "repair_timing: [expr {[llength [$block getInsts]] - $count}] cells added"
@@ -181,7 +255,7 @@ foreach inst [$block getInsts] {
 }
 puts $log "legalized: $movable new or resized cells"
 
-# Every net whose pins changed, or whose cells moved, is routed again.
+# The nets whose pins changed, or whose cells moved, get guides from an incremental global route.
 set after [snapshot]
 set moved {}
 dict for {name state} $after {
@@ -190,8 +264,7 @@ dict for {name state} $after {
     }
 }
 set moved [lsort $moved]
-set rerouted 0
-set touched_nets [dict create]
+set changed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
@@ -211,107 +284,49 @@ foreach net [$block getNets] {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        dict set touched_nets $name 1
-        incr rerouted
+        incr changed
     }
 }
-puts $log "cells added, resized or moved: [llength $moved]; nets to route again: $rerouted"
+puts $log "cells added, resized or moved: [llength $moved]; nets changed: $changed"
 flush $log
 global_route -end_incremental
 global_connect
 
-# The detailed router routes every net that has guides, wired or not, and the routed database keeps the
-# guides of global route. Only the nets to route again keep theirs.
-proc keep_guides_of_touched {} {
-    set unguided {}
-    foreach net [$::block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {[dict exists $::touched_nets [$net getName]]} {
-            if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-                lappend unguided [$net getName]
-            }
-        } elseif {[llength [$net getGuides]]} {
-            set saved {}
-            foreach guide [$net getGuides] {
-                set box [$guide getBox]
-                lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
-                                   [$box yMax] [$guide isCongested]]
-            }
-            dict set ::saved_guides [$net getName] $saved
-            $net clearGuides
-        }
-    }
-    if {[llength $unguided]} {
-        puts "Error: [llength $unguided] changed nets have no global route: [lrange $unguided 0 9]"
-        exit 1
-    }
-}
-set saved_guides [dict create]
-keep_guides_of_touched
-
-# detailed route of the changed nets
-if {$rerouted == 0} {
+if {$changed == 0} {
     puts $log "no edit: the routed database passes through unchanged"
     close $log
     write_db [file join $build_dir 11_eco.odb]
     exit 0
 }
+
+# Every signal wire goes, and the detailed router routes the whole block again on the guides.
+set unguided {}
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unguided [$net getName]
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+if {[llength $unguided]} {
+    puts "Error: [llength $unguided] nets have no global route: [lrange $unguided 0 9]"
+    exit 1
+}
+puts $log "wires destroyed: $destroyed nets"
+flush $log
+
+# detailed route as in the routing stage, on 12 threads
+set_thread_count 12
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock M4-$route_top_layer
 set route_start [clock seconds]
-# The router can stop with DRT-1231 on a pin that the wires of untouched nets have closed (closing notes:
-# seen on ASAP7). Every net of that pin's cell then loses its wires and gets a global route, and the route
-# runs again, three times at most.
-for {set attempt 1} {1} {incr attempt} {
-    file delete [file join $report_dir 11_eco_route_drc.rpt]
-    set tee [file join $build_dir eco route_$attempt.log]
-    utl::teeFileBegin $tee
-    set failed [catch {detailed_route -output_drc [file join $report_dir 11_eco_route_drc.rpt] -verbose 1} message]
-    utl::teeFileEnd
-    if {!$failed} {
-        break
-    }
-    set channel [open $tee]
-    set text [read $channel]
-    close $channel
-    set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]
-    set pins [lsort -unique $pins]
-    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt >= 3} {
-        puts "Error: detailed route, attempt $attempt: $message"
-        exit 1
-    }
-    puts $log "detailed route attempt $attempt stopped with DRT-1231 on [join $pins {, }]"
-    foreach pin $pins {
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} {
-            puts "Error: no cell for pin $pin"
-            exit 1
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                continue
-            }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            # the net takes back the guides of global route that it had before the first attempt
-            if {[dict exists $saved_guides [$net getName]]} {
-                foreach guide [dict get $saved_guides [$net getName]] {
-                    lassign $guide layer via_layer x0 y0 x1 y1 congested
-                    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-                }
-                dict unset saved_guides [$net getName]
-            }
-            dict set touched_nets [$net getName] 1
-            puts $log "  net [$net getName] of [$inst getName] routed again"
-        }
-    }
-    keep_guides_of_touched
-    flush $log
-}
+detailed_route -output_drc [file join $report_dir 11_eco_route_drc.rpt] -drc_report_iter_step 10 -verbose 1
 set route_seconds [expr {[clock seconds] - $route_start}]
 set markers 0
 if {[file exists [file join $report_dir 11_eco_route_drc.rpt]]} {
