@@ -47,7 +47,9 @@ test or run that covers the fix; "open" means that it has not run yet.
        test-mode reset in every run; the four-state simulation from all-X
        (``tests/xcheck``), which also fails on a copy with a reset removed.
        All pass, on the RTL after the Gray pointer change too. Sign-off
-       crossings passes on the final-1 netlist (run signoff-1).
+       crossings passes on the final-1 netlist (run signoff-1) and on the
+       final-3 netlist (run signoff-3), and gate simulation of the final-3
+       netlist passes its 20 runs.
    * - R4
      - Saturating raw upper bits needs 4W + 18 gates, over 30 for the W that
        small basis vectors need, and the spares would sit 45 to 68 um from a
@@ -60,6 +62,8 @@ test or run that covers the fix; "open" means that it has not run yet.
        quantizer register (run stitch-1), and still there on the final-1
        database: ``flow/check_spares.tcl`` finds all 20 AO22 within 5.3 um
        and the 8 NOR2 or inverters within 4.9 um of the coefficient flops.
+       On the signed-off final-3 database it finds 21 AO22 within 9.57 um
+       and 8 NOR2 or inverters within 5.18 um of their center.
        The kept nets survive synthesis and placement, where the placement
        stage keeps each name on its logical driver. Trial run of the change
        1 script on the routed base (open).
@@ -71,8 +75,8 @@ test or run that covers the fix; "open" means that it has not run yet.
      - Clamp condition qualified by the input strobe; bit 63 from a spare
        flop loaded with the result register; spare flops beside it.
      - Spare flops beside the result register: 5 within 2.5 um of its
-       center on the final-1 database (``flow/check_spares.tcl``); respin
-       bench runs (open).
+       center on the final-1 database and within 3.02 um on the final-3
+       database (``flow/check_spares.tcl``); respin bench runs (open).
    * - R6
      - Three lanes take 792 cycles a group; five need 13 macros and leave 7
        loop cycles; six leave 5 loop cycles against the 6 needed.
@@ -97,7 +101,8 @@ test or run that covers the fix; "open" means that it has not run yet.
        final-1 database ``flow/check_spares.tcl`` (in ``make signoff``, and
        failing on the broken copies of ``tests/cases/spares_bad.tcl``) counts
        1,955 of 96,331 cells (2.03%) and puts every cell within 18.58 um of
-       a full group.
+       a full group; on the signed-off final-3 database, 1,941 of 96,238
+       (2.02%), every cell within 19.93 um.
    * - S1
      - At the top of the shifter's range a coefficient of +600 + 5j wraps to
        -424 in I; saturating by bit 9 then gives -512, and one shared flag

@@ -164,7 +164,38 @@ estimate.
      - 0 router markers
      - 95,908
      - 12,996
+   * - eco-2
+     - 7a634d6
+     - ECO on route-2: 30 split and 300 hold buffers, whole block routed
+       again on the kept guides, 12 threads, 2,617 s
+     - +37.1 / +828 (flow extraction)
+     - 0
+     - +8.75 at FF
+     - 0
+     - 0 router markers
+     - 96,238
+     - 13,026
+   * - final-3
+     - 7a634d6
+     - fill and GDS of eco-2
+     - +37.1 / +828 (flow extraction)
+     - 0
+     - +8.75 at FF
+     - 0
+     - 0 router markers
+     - 96,238
+     - 13,026
+   * - signoff-3
+     - final-3; configuration of 7a634d6
+     - the whole sign-off of final-3, 11 cores, 37 minutes: SIGNOFF PASS
+     - +37.1 (SS, sign-off extraction); shift mode +0.93 ns
+     - 0
+     - +12.4 at SS, +11.4 at TT, +8.75 at FF
+     - 0
+     - DRC passes (92 of 459 windows), LVS passes
+     - 96,238
+     - 12,825 (sign-off placement figure)
 
 Records: place (place-1 and place-2), rtl_freeze, cts_route (cts-2, grt-2,
-route-1 and final-1), signoff (signoff-1, route-2, eco-1 and the sign-off of
-final-2).
+route-1 and final-1), signoff (signoff-1, route-2, eco-1, the sign-off of
+final-2, eco-2 and the sign-off of final-3).

@@ -167,3 +167,92 @@ slack,clocks,electrical,rtl,record``, 14 cores) on the same final-2 gives
 ``rtl`` PASS (7 of 7 items), ``clocks`` PASS (16 of 16), ``record`` PASS
 (4 of 4, against the record of signoff-2), and ``slack`` and ``electrical``
 OPEN on the two rows alone (SIGNOFF PARTIAL, as ``--only`` makes it).
+
+eco-2 and final-3
+-----------------
+
+Two causes were read from signoff-2 and the routed layout. The FF hold
+misses were the ones eco-1 had repaired and could not route. The SE slew
+misses sat on ten nets of the scan enable tree in lane 0, a chain of BUFx24
+buffers each driving 60 to 86 loads: at FF the driver's output had 20 ps
+and the far loads up to 336 ps, so the slew was the wire's. ``repair_design``
+in eco-1 found 5 slew violations at a 10% margin and added 2 buffers, and
+a larger driver would not have helped.
+
+The ECO stage (``flow/eco.tcl``, commit 7a634d6) therefore splits the
+loads of every net that has a load over 272 ps at any corner (85% of the
+320 ps limit) into three groups along the net's longer side, each behind a
+BUFx12f at its centre, and repairs hold with a 10 ps margin at SS, FF and
+TT. Since the route of only the changed nets had not converged (eco-1), it
+destroys every signal wire and routes the whole block again on the guides
+of global route, which the changed nets get from an incremental global
+route. The run eco-2 on route-2, from its edit record::
+
+    nets with a load over 272.0 ps: 10
+      net9120: 336.3 ps, 78 loads split: 26 at 90.6 109.8; 26 at 90.4 113.8; 26 at 91.7 117.4
+    split buffers: 30
+    repair_design: 0 cells added
+    repair_timing: 300 cells added
+    legalized: 330 new or resized cells
+    cells added, resized or moved: 330; nets changed: 638
+    wires destroyed: 94915 nets
+    detailed route: 2617 s, 0 markers, 0 unrouted nets
+
+On the flow's extraction eco-2 has setup +37.1 ps on clk and +828 ps on
+clk_ing at SS and hold +8.75 ps at FF (``spare_r00c06_sdfh/SI``); the
+report's worst of all path groups, outside the two clock groups that it
+lists, is +17.0 ps. ``make final`` now fills the ECO's database: final-3 has
+96,238 cells and 13,026 um2 of standard cells.
+
+signoff-3: the whole run on final-3
+-----------------------------------
+
+``signoff run signoff/gre.toml --record -j 11`` judged final-3 with the
+configuration, constraints and RTL of commit 7a634d6 and an empty pending
+list, in about 37 minutes. The verdict is **SIGNOFF PASS**: 28 checks pass,
+and frozen, antenna, rebuilt, levels, faults and record have nothing to
+judge (the record was written by this run, to runs/signoff.csv).
+
+============================  =======  ===================================================
+Check                         Verdict  Figure
+============================  =======  ===================================================
+lock, size, design, bench     PASS     93,160 cells synthesized; 576 cycles per group
+coverage, mutants             PASS     3 and 2 items
+structure, equiv, rtl         PASS     7, 6 and 7 items (rtl: 1,088 of 31,845 compare
+                                       points on 20,000 random cycles rather than proof)
+crossings                     PASS     7 of 7 items
+gatesim                       PASS     20 of 20 runs on the synthesized and final netlists
+placement                     PASS     96,238 cells; farthest cell 12.42 um from a tap
+grid, macros                  PASS     7 and 11 items
+routing                       PASS     0 opens, shorts or rule violations in 95,564 nets;
+                                       452,362 um of wire
+power                         PASS     75.83 mW (estimate: typical-only fakeram views)
+ir                            PASS     VSS 0.76% (4.8 mV), VDD 0.39% (2.47 mV), supplies at
+                                       the 13 M7 pin shapes of each net (estimate)
+drc                           PASS     92 of 459 windows
+lvs                           PASS     7 of 7 items
+slack                         PASS     func setup +37.1 ps at SS (``u_reduce/prod_i[24]``);
+                                       hold +12.4 ps at SS, +11.4 ps at TT, +8.75 ps at FF
+                                       (``spare_r00c06_sdfh/SI``); shift setup +0.93 ns;
+                                       output setup +219 ps at SS (``scan_out[7]``)
+clocks                        PASS     clock pin slew 37.8 ps at TT (limit 60); port
+                                       registers within 41.4 ps of the mean at SS
+                                       (limit 62.5), 30.1 at TT, 24.7 at FF
+electrical                    PASS     worst slew 296 ps (SS) against 320, worst load
+                                       9.25 fF against 23.04; every port buffered
+corners, parasitics           PASS     SS, TT and FF on the layout's extraction
+sdc, constrained, exceptions  PASS     both modes, 12 exceptions with reasons
+goals                         PASS     576 cycles per group against 640
+============================  =======  ===================================================
+
+The project's own checks on final-3 (``make check-final ci-checks
+scan-shift views``) pass: 1,941 spare cells of 96,238 (2.02%), every cell
+within 19.93 um of a full group, 21 AO22 (farthest 9.57 um) and 8 NOR2 or
+inverters (5.18 um) within 10 um of the quantizer register, 5 spare flops
+within 3.02 um of the result register, 27 SLVT cells (0.03%), the floorplan
+check with 8 chains of 1,280 to 1,281 flops and 33.6% of the M7 tracks
+free, the broken-copy cases, the scan shift through all chains (130 bits
+over 1,297 cycles, and its failure on a bypassed flop), and the views. The
+project's clock report (late rising edge at the register clock pins, flow
+extraction): clk 365 to 481 ps at SS, mean 442 ps, skew 116 ps; 218 to 291
+ps at FF; clk_ing 210 to 248 ps at SS, skew 38 ps.
