@@ -13,9 +13,18 @@ export TERM ?= dumb
 # layout pictures are drawn without a display
 export QT_QPA_PLATFORM := offscreen
 
+# Thread counts are fixed per stage, since the placer and the router repeat exactly only at a fixed count.
+# Each script sets its own count with set_thread_count (flow/settings.tcl gives the default of 4); the flags
+# here repeat those counts and must stay equal to them:
+#   synthesis 4 (read_slang), floorplan, power grid, scan swap, placement, spares, scan stitch 4,
+#   clock tree 8, global route 8, detailed route 12, ECO 8 (its extraction 4, its detailed route 12),
+#   final fill and extraction 8, project checks and views 2 to 4, sign-off 8 cores (-j 8)
 YOSYS ?= yosys
-OPENROAD ?= openroad -no_init -no_splash -exit -threads 4
-OPENROAD_LONG ?= openroad -no_init -no_splash -exit -threads 8
+OPENROAD_BASE ?= openroad -no_init -no_splash -exit
+OPENROAD ?= $(OPENROAD_BASE) -threads 4
+OPENROAD_8 ?= $(OPENROAD_BASE) -threads 8
+OPENROAD_12 ?= $(OPENROAD_BASE) -threads 12
+SIGNOFF_CORES ?= 8
 
 RTL := $(sort $(wildcard rtl/*.sv))
 # the flow times the functional mode only
@@ -111,22 +120,22 @@ $(BUILD)/6_spares.odb: $(BUILD)/6_spares.digest
 $(BUILD)/7_scan.odb: $(BUILD)/7_scan.digest
 	$(OPENROAD) flow/scan_stitch.tcl > $(LOGS)/7_scan.log 2>&1 || (tail -20 $(LOGS)/7_scan.log; exit 1)
 
-# the long stages run on 8 threads
+# the long stages run on 8 threads, detailed route on 12
 $(BUILD)/8_cts.odb: $(BUILD)/8_cts.digest
-	$(OPENROAD_LONG) flow/cts.tcl > $(LOGS)/8_cts.log 2>&1 || (tail -40 $(LOGS)/8_cts.log; exit 1)
+	$(OPENROAD_8) flow/cts.tcl > $(LOGS)/8_cts.log 2>&1 || (tail -40 $(LOGS)/8_cts.log; exit 1)
 
 $(BUILD)/9_grt.odb: $(BUILD)/9_grt.digest
-	$(OPENROAD_LONG) flow/grt.tcl > $(LOGS)/9_grt.log 2>&1 || (tail -40 $(LOGS)/9_grt.log; exit 1)
+	$(OPENROAD_8) flow/grt.tcl > $(LOGS)/9_grt.log 2>&1 || (tail -40 $(LOGS)/9_grt.log; exit 1)
 
 $(BUILD)/10_route.odb: $(BUILD)/10_route.digest
-	$(OPENROAD_LONG) flow/drt.tcl > $(LOGS)/10_route.log 2>&1 || (tail -40 $(LOGS)/10_route.log; exit 1)
+	$(OPENROAD_12) flow/drt.tcl > $(LOGS)/10_route.log 2>&1 || (tail -40 $(LOGS)/10_route.log; exit 1)
 
 $(BUILD)/11_eco.odb: $(BUILD)/11_eco.digest
-	$(OPENROAD_LONG) flow/eco.tcl > $(LOGS)/11_eco.log 2>&1 || (tail -40 $(LOGS)/11_eco.log; exit 1)
+	$(OPENROAD_8) flow/eco.tcl > $(LOGS)/11_eco.log 2>&1 || (tail -40 $(LOGS)/11_eco.log; exit 1)
 
 # final.odb, final.def and final.v come with the GDS
 $(BUILD)/final.gds: $(BUILD)/final.digest
-	$(OPENROAD_LONG) flow/final.tcl > $(LOGS)/final.log 2>&1 || (tail -40 $(LOGS)/final.log; exit 1)
+	$(OPENROAD_8) flow/final.tcl > $(LOGS)/final.log 2>&1 || (tail -40 $(LOGS)/final.log; exit 1)
 
 # The placement stage itself stops on unconstrained endpoints, unmatched SDC names, illegal macros and
 # unconnected supplies. The floorplan check then runs on the placed database, whose chains are not stitched yet.
@@ -188,4 +197,4 @@ $(BUILD)/views/gre_FF.lib: $(BUILD)/final.gds flow/views.tcl $(SDC) $(COMMON)
 
 # the whole base revision from RTL to GDS, the project's checks, and the sign-off
 signoff: ci-model ci-rtl $(BUILD)/final.gds check-final ci-checks scan-shift views
-	$(SIGNOFF) run signoff/gre.toml
+	$(SIGNOFF) run signoff/gre.toml --record -j $(SIGNOFF_CORES)

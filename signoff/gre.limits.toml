@@ -88,3 +88,10 @@ macro_mw.fakeram_256x128 = 1.5
 [[goal]]
 figure = "bench_cycles_per_group"
 max = 640
+
+# outline fixed at RTL freeze: 1.6:1 at 46% utilization gives a core of
+# 263.088 x 164.430 um and a die of 267.408 x 168.750 um
+[[goal]]
+figure = "die_area_um2"
+min = 45124
+max = 45126
