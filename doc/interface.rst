@@ -66,8 +66,9 @@ A user is loaded by 16 beats, one for each quad, with quad 0 first and quad
 incomplete scores a mixture of the old and new quads.
 
 A full channel set is 512 beats. The port accepts one beat in every clk_ing
-cycle while the write side has room. ``ing_ready`` is 0 during either reset
-and for at most 3 clk_ing cycles after the ingest side leaves reset.
+cycle while the ingest queue has room (see Ingest queue). ``ing_ready`` is 0
+during either reset and for at most 3 clk_ing cycles after the ingest side
+leaves reset.
 
 Block exponent
 --------------
@@ -103,14 +104,65 @@ Beats are written into the channel memories in the order in which they were
 accepted. A beat for user u is held in the ingest queue while either context
 is in the first pass of a member whose user is u. Each member therefore reads
 a fixed copy of its channel, in which each quad is either the old or the new
-one and no quad is torn.
+one and no quad is torn. The copy is the channel as it stood when the
+member's exponent was taken, so a quad that lands after that moment never
+enters the pass.
 
 A group sees a load completely if the group is accepted on the request port at
 least 256 clk cycles after the last beat of the load was accepted on the
 ingest port and no ingest beat was accepted in between. For a group that
 overlaps a load of one of its users, the order is free: each member scores a
 channel made of whole quads of the two loads, and its exponent covers both.
-Rewriting a user with the data that it already holds never changes a result.
+A load of one beat thus leaves exactly two outcomes for a member on that
+user: the old channel with the old exponent, or the new channel with the new
+exponent. Rewriting a user with the data that it already holds never changes
+a result.
+
+Ingest queue
+------------
+
+Accepted beats pass through an input register and an eight-entry queue,
+which hold eight beats together, into a head register. From there the core
+writes them in order, at most one in each clk cycle, in a cycle in which no
+first pass reads the beat's bank (see the specification, Memories) and no
+hold applies to its user. Beats behind a held head beat wait with it.
+
+``ing_ready`` comes from a clk_ing register. It is 1 while fewer than eight
+beats lie between the port and the head register, as the clk_ing side sees
+the head through a two-stage synchronizer. The following holds when the queue
+and the head register are empty, ``ing_valid`` is held at 1 from clk_ing
+edge 1, and the first beat is held at the head:
+
+======================  ======================================================
+clk_ing edge            ``ing_ready``
+======================  ======================================================
+1 to 8                  1, and a beat is accepted at each edge
+9                       a ninth beat is accepted, and ``ing_ready`` falls
+after 9                 0, for as long as the head beat is held
+third after W           rises, and the next beat is accepted at the fourth
+======================  ======================================================
+
+W is the clk edge at which the head beat leaves the head register. Nine
+beats fit because the first beat reaches the head register, as seen from
+the clk_ing side, before edge 6 at the rated clock frequencies. When W falls
+very close to a clk_ing edge, the synchronizer can take one edge more.
+
+Apart from the cycles in which its bank is read, the core stops taking beats
+only under a hold, so a hold is also how a user can stall the queue. A core
+reset does not stall it but empties it (see Resets). The hold timing follows
+the 16-cycle slots of the pass schedule, which alternate between the two
+contexts. A group is taken from the pending register at the end of a slot if
+the context that owns the next slot is free and the result queue has room, and
+the first pass of its member 0 fills that next slot. The hold for a first pass
+starts with the pass's slot and ends with the second cycle of the slot after
+it. ``req_ready`` is 1 again in the first cycle of the pass's slot, so a group
+that waits with ``req_valid`` at 1 is accepted at the end of that cycle, at
+clk edge A. If the context of the following slot is free, that group is taken
+at edge A + 15, the hold for its first pass ends at edge A + 33, and a head
+beat that no other pass holds leaves the head register at edge A + 34 if its
+bank is free. Single-member groups on one user, sent back to back in this way,
+keep a first pass on that user in every slot, so the user's beats wait until
+the last of these holds ends.
 
 Request packets
 ---------------

@@ -314,6 +314,14 @@ placement into 8 chains balanced within one flop, with a lockup latch where
 a chain changes clock. Clock gates are instances of ``gre_clock_gate`` with
 their test enable on ``scan_en``. In shift both clocks run at 10 ns.
 
+The pipeline registers of a lane share one clock gate. Its enable is 1 while
+the lane is in reset, while an element is issued to the lane or stands in
+any of its nine stages, and while a residual access is issued, at the SRAM
+or being read back. In every other cycle the lane is idle and the enable is
+0, so its pipeline registers, the accumulators among them, keep their
+values. The accumulators load only in a cycle in which an element stands in
+the ACC stage.
+
 Spare cells
 -----------
 

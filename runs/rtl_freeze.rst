@@ -43,14 +43,35 @@ The synthesis after both changes has 93,172 instances (11,480 um2 of standard
 cells); from it the outline would be 263.142 um wide, so the frozen outline
 stands at 46.02%.
 
-Mutants that survive are listed with the reason no port shows them:
+Mutants that survive are listed with the reason no port shows them. The
+list is that of ``signoff run signoff/gre.toml --only
+lock,design,bench,coverage,mutants``, with the ingest run's reload and
+stalled-burst phases in the testbench: 30 of 30 caught over all modules and
+17 of 20 in control logic. That run catches the read pointer bit 0 stuck at
+0 on the queue's write side (``ing_ready`` then falls after the eighth beat of
+a stalled burst instead of the ninth) and ``hold_user`` never loaded (a
+one-beat reload then gives a result that is neither the old channel nor the
+new one).
 
-- The lane pipeline's clock gate held on saves power only.
-- A lane's ``stage_valid`` without reset clears within 9 cycles of the 19
-  that the shortest legal reset lasts.
-- A lane accumulator loading on idle cycles is overwritten by element 0 of
-  the next pass before it is read.
-- The ingest queue's read pointer bit 0 stuck at 0 makes the queue act as 7
-  entries, which only moves when ``ing_ready`` falls.
-- ``hold_user`` never loaded lets a reload land in a member's first pass,
-  whose outcome the interface leaves free.
+- The lane pipeline's clock gate held on (``access_ce`` stuck at 1 in the
+  enable of lane 0) only loads pipeline registers on idle cycles, and every
+  such value is replaced before an element uses it, so it costs power only.
+- A lane accumulator loading on idle cycles (lane 2) is overwritten by
+  element 0 of the next pass before it is read. The last element of a pass
+  enters the accumulators at the edge that ends cycle 10 of the next slot,
+  and the reduction takes the sums at the following edge.
+- A lane's ``stage_valid`` without reset (lane 3) is cleared within every
+  legal reset. The shortest, 24 ns, holds ``rst_n`` low over at least 19 clk
+  edges. The registered core reset rises at the first of them and is then
+  sampled high at 21 edges, 18 with the pin low and 3 while the synchronizer
+  releases (19 in test mode, which bypasses it). ``issue_valid`` is cleared
+  at the first of these edges, and the nine stages shift its 0 through by the
+  tenth, so ``stage_valid`` is 0 well before the reset ends, and from then on
+  the design and the mutant hold the same state. Only a reset shorter than
+  the interface allows, which the proof may apply, leaves elements in the
+  pipeline.
+
+The specification states the first two rules (Scan and clock gating), but
+neither is checked: the testbench may not reach inside the design, and the
+mutant netlist is flattened without the names of the lane's enable and
+accumulators.

@@ -11,6 +11,17 @@ module gre_tb;
   localparam int STALL_LIMIT = 5000;
   localparam int MAX_CYCLES_PER_GROUP = 640;
 
+  // closing phases of the ingest run
+  localparam int RELOAD_TRIALS = 16;
+  localparam int RELOAD_QUAD = 14;
+  localparam int STALL_GROUPS = 4;
+  localparam int QUEUE_BEATS = 9;
+  localparam int HOLD_END_CYCLES = 34;
+  localparam int READY_RISE_EDGES = 3;
+  localparam logic [15:0] PHASE_SNR_MANT = 16'h8000;
+  localparam logic [5:0] PHASE_SNR_SHIFT = 6'd39;
+  localparam real PHASE_TIME = 40000.0;
+
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_BEAT = 8'h01;
   localparam logic [7:0] OP_REQUEST = 8'h02;
@@ -124,6 +135,7 @@ module gre_tb;
   Random rng_request;
   Random rng_result;
   Random rng_reset;
+  Random rng_phase;
 
   // case contents
   logic [127:0] case_memory [MEMORY_WORDS];
@@ -161,6 +173,9 @@ module gre_tb;
   logic [63:0] tag_word [256];
   int tag_run [256];
   int tag_position [256];
+  logic [63:0] tag_other [256];
+  bit tag_has_other [256];
+  bit tag_took_other [256];
   int live_required;
   int live_optional;
   int results_taken;
@@ -193,6 +208,15 @@ module gre_tb;
   bit ing_taken;
   bit req_taken;
   logic ing_ready_after;
+
+  // channels of the users that the closing phases load
+  int log_table [256];
+  logic [127:0] user_quad [32][16];
+  int user_running [32];
+  int user_committed [32];
+  int phase_tag;
+  int stall_sent;
+  real stall_taken;
 
   task automatic finish_run();
     if (fail_count == 0) begin
@@ -440,6 +464,7 @@ module gre_tb;
     end
 
     tag_word[tag] = req_expect_word[item];
+    tag_has_other[tag] = 1'b0;
     if (req_expect_kind[item] == EXPECT_REQUIRED) begin
       tag_state[tag] = TAG_REQUIRED;
       live_required++;
@@ -512,7 +537,11 @@ module gre_tb;
     tag = word[39:32];
     case (tag_state[tag])
       TAG_REQUIRED, TAG_OPTIONAL: begin
-        if (word !== tag_word[tag])
+        if (tag_has_other[tag] && word === tag_other[tag])
+          tag_took_other[tag] = 1'b1;
+        else if (tag_has_other[tag] && word !== tag_word[tag])
+          fail($sformatf("tag %02x: result %016x, expected %016x or %016x", tag, word, tag_word[tag], tag_other[tag]));
+        else if (word !== tag_word[tag])
           fail($sformatf("tag %02x: result %016x, expected %016x", tag, word, tag_word[tag]));
         if (tag_state[tag] == TAG_REQUIRED)
           live_required--;
@@ -912,6 +941,359 @@ module gre_tb;
       fail($sformatf("%0.1f cycles per group, above %0d", cycles, MAX_CYCLES_PER_GROUP));
   endtask
 
+  // single-member groups, scored as the reference model scores them
+  function automatic int sign_count(logic [15:0] value);
+    logic [14:0] magnitude;
+    magnitude = value[15] ? ~value[14:0] : value[14:0];
+    for (int b = 14; b >= 0; b--)
+      if (magnitude[b])
+        return 14 - b;
+    return 15;
+  endfunction
+
+  function automatic int beat_count(logic [127:0] data);
+    int count;
+    count = 15;
+    for (int c = 0; c < 8; c++)
+      if (sign_count(data[16*c +: 16]) < count)
+        count = sign_count(data[16*c +: 16]);
+    return count;
+  endfunction
+
+  function automatic int user_exponent(int user);
+    return user_committed[user] < user_running[user] ? user_committed[user] : user_running[user];
+  endfunction
+
+  // the 37-bit lane sums of squares cannot wrap, so one plain sum stands for them
+  function automatic longint channel_energy(int user, int exponent, int new_quad, logic [127:0] new_data);
+    longint total;
+    logic [127:0] data;
+    logic signed [15:0] part;
+    int shift;
+    shift = exponent - 4;
+    total = 0;
+    for (int quad = 0; quad < 16; quad++) begin
+      data = (quad == new_quad) ? new_data : user_quad[user][quad];
+      for (int c = 0; c < 8; c++) begin
+        part = data[16*c +: 16];
+        if (shift >= 0)
+          part = part <<< shift;
+        else
+          part = part >>> -shift;
+        total += longint'(part) * longint'(part);
+      end
+    end
+    return total;
+  endfunction
+
+  function automatic int rate_term(longint energy, int shift);
+    logic [63:0] bits;
+    logic [127:0] product;
+    logic [127:0] scaled;
+    logic [127:0] sum;
+    int top;
+    int position;
+    if (energy == 0 || PHASE_SNR_MANT == 0)
+      return 0;
+    bits = energy;
+    top = 63;
+    while (!bits[top])
+      top--;
+    product = (top >= 15) ? 128'(bits) >> (top - 15) : 128'(bits) << (15 - top);
+    product = product * 128'(PHASE_SNR_MANT);
+
+    position = top - 15 - 2 * shift - int'(PHASE_SNR_SHIFT) + 16;
+    if (position > 90)
+      scaled = '1;
+    else if (position >= 0)
+      scaled = product << position;
+    else if (position > -100)
+      scaled = product >> -position;
+    else
+      scaled = '0;
+    if (scaled >= (128'(1) << 64) - (128'(1) << 16))
+      sum = (128'(1) << 64) - 128'(1);
+    else
+      sum = (128'(1) << 16) + scaled;
+
+    top = 127;
+    while (!sum[top])
+      top--;
+    return (top - 16) * 256 + log_table[int'((sum >> (top - 8)) & 128'hff)];
+  endfunction
+
+  function automatic logic [63:0] single_result(logic [7:0] tag, int user, int exponent, int new_quad,
+                                                logic [127:0] new_data);
+    int term;
+    term = rate_term(channel_energy(user, exponent, new_quad, new_data), exponent - 4);
+    return {24'd0, tag, 8'd0, 24'(term)};
+  endfunction
+
+  function automatic logic [63:0] single_group(int user, logic [7:0] tag);
+    return {2'b00, 6'd0, tag, 5'd0, 3'd0, 35'd0, 5'(user)};
+  endfunction
+
+  // requests and beats of the closing phases
+  task automatic settle();
+    while (live_required + live_optional > 0)
+      next_clk_edge();
+    while ($realtime - last_beat_time < BARRIER_IDLE_CYCLES * clk_period)
+      next_clk_edge();
+  endtask
+
+  function automatic logic [7:0] next_tag();
+    phase_tag = (phase_tag + 1) % 256;
+    return 8'(phase_tag);
+  endfunction
+
+  task automatic expect_result(logic [7:0] tag, logic [63:0] word, bit has_other, logic [63:0] other);
+    if (tag_state[tag] == TAG_REQUIRED || tag_state[tag] == TAG_OPTIONAL)
+      fail($sformatf("tag %02x reused while its result is outstanding", tag));
+    tag_state[tag] = TAG_REQUIRED;
+    tag_word[tag] = word;
+    tag_has_other[tag] = has_other;
+    tag_other[tag] = other;
+    tag_took_other[tag] = 1'b0;
+    tag_run[tag] = -1;
+    tag_position[tag] = -1;
+    live_required++;
+  endtask
+
+  task automatic send_request(logic [63:0] word, output real taken);
+    req_valid <= 1'b1;
+    req_data <= word;
+    do
+      next_clk_edge();
+    while (!req_taken);
+    taken = $realtime - DRIVE_DELAY;
+    req_valid <= 1'b0;
+    req_data <= rng_phase.bits();
+  endtask
+
+  function automatic void track_beat(int user, int quad, logic [127:0] data);
+    int count;
+    count = beat_count(data);
+    user_quad[user][quad] = data;
+    if (quad == 0 || count < user_running[user])
+      user_running[user] = count;
+    if (quad == 15)
+      user_committed[user] = user_running[user];
+  endfunction
+
+  task automatic send_beat(int user, int quad, logic [127:0] data);
+    ing_valid <= 1'b1;
+    ing_addr <= {5'(user), 4'(quad)};
+    ing_data <= data;
+    do
+      next_ing_edge();
+    while (!ing_taken);
+    ing_valid <= 1'b0;
+    ing_addr <= rng_phase.bits()[8:0];
+    ing_data <= {rng_phase.bits(), rng_phase.bits()};
+    track_beat(user, quad, data);
+  endtask
+
+  task automatic load_user(int user);
+    for (int quad = 0; quad < 16; quad++)
+      send_beat(user, quad, user_quad[user][quad]);
+  endtask
+
+  function automatic logic [127:0] random_beat(int low, int high);
+    logic [127:0] data;
+    int magnitude;
+    for (int c = 0; c < 8; c++) begin
+      magnitude = rng_phase.range(low, high);
+      data[16*c +: 16] = rng_phase.chance(50) ? 16'(-magnitude) : 16'(magnitude);
+    end
+    return data;
+  endfunction
+
+  // One beat rewrites a quad of the trial user while a single-member group on that user is in flight.
+  // The result must be the old channel with its exponent or the new one with its own; a pilot group
+  // goes first, so the trial group is accepted in the first cycle of the pilot's slot and the beat
+  // sweeps across the trial group's first pass.
+  task automatic reload_trials(int steady, int moving);
+    logic [127:0] fresh;
+    logic [127:0] kept;
+    logic [7:0] pilot_tag;
+    logic [7:0] trial_tag;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    int new_running;
+    int new_exponent;
+    int old_count;
+    int new_count;
+    real taken;
+    real beat_time;
+
+    old_count = 0;
+    new_count = 0;
+    for (int trial = 0; trial < RELOAD_TRIALS; trial++) begin
+      fresh = random_beat(12000, 16000);
+      kept = user_quad[moving][RELOAD_QUAD];
+      new_running = beat_count(fresh) < user_running[moving] ? beat_count(fresh) : user_running[moving];
+      new_exponent = new_running < user_committed[moving] ? new_running : user_committed[moving];
+
+      pilot_tag = next_tag();
+      trial_tag = next_tag();
+      old_word = single_result(trial_tag, moving, user_exponent(moving), -1, '0);
+      new_word = single_result(trial_tag, moving, new_exponent, RELOAD_QUAD, fresh);
+      if (old_word == new_word)
+        fail($sformatf("reload trial %0d: the old and the new channel give one result", trial));
+      expect_result(pilot_tag, single_result(pilot_tag, steady, user_exponent(steady), -1, '0), 1'b0, '0);
+      expect_result(trial_tag, old_word, 1'b1, new_word);
+
+      send_request(single_group(steady, pilot_tag), taken);
+      send_request(single_group(moving, trial_tag), taken);
+      beat_time = taken + 2.0 * trial * clk_period;
+      while ($realtime < beat_time)
+        next_ing_edge();
+      send_beat(moving, RELOAD_QUAD, fresh);
+      settle();
+      if (tag_took_other[trial_tag])
+        new_count++;
+      else
+        old_count++;
+
+      user_quad[moving][RELOAD_QUAD] = kept;
+      load_user(moving);
+      settle();
+    end
+    $display("reload in flight: %0d trials, %0d scored the old channel and %0d the new one",
+             RELOAD_TRIALS, old_count, new_count);
+  endtask
+
+  // Groups on one user in consecutive slots hold the head beat of that user, so a burst of its beats
+  // fills the queue. The burst rewrites the data that the user holds, so every result stays fixed.
+  task automatic queue_stall(int user);
+    logic [7:0] tags [STALL_GROUPS];
+    real taken;
+    real write_time;
+    real edge_time;
+    int quad;
+    int edges;
+    int after_write;
+    int rise_edges;
+    int fall_beats;
+    bit near_write;
+    bit rose;
+
+    // start from an even count of beats, so the read pointer is odd while the burst is held
+    if (beats_taken % 2 != 0)
+      send_beat(user, 1, user_quad[user][1]);
+    settle();
+
+    stall_sent = 0;
+    for (int g = 0; g < STALL_GROUPS; g++) begin
+      tags[g] = next_tag();
+      expect_result(tags[g], single_result(tags[g], user, user_exponent(user), -1, '0), 1'b0, '0);
+    end
+    fork
+      begin
+        for (int g = 0; g < STALL_GROUPS; g++) begin
+          send_request(single_group(user, tags[g]), taken);
+          stall_taken = taken;
+          stall_sent = g + 1;
+        end
+      end
+      begin
+        while (stall_sent < 2)
+          next_clk_edge();
+        next_ing_edge();
+
+        quad = 0;
+        edges = 0;
+        after_write = 0;
+        rise_edges = 0;
+        fall_beats = 0;
+        near_write = 1'b0;
+        rose = 1'b0;
+        ing_valid <= 1'b1;
+        ing_addr <= {5'(user), 4'd0};
+        ing_data <= user_quad[user][0];
+        while (quad < 16) begin
+          next_ing_edge();
+          edges++;
+          if (ing_taken) begin
+            quad++;
+            if (fall_beats == 0 && !ing_ready)
+              fall_beats = quad;
+            if (quad < 16) begin
+              ing_addr <= {5'(user), 4'(quad)};
+              ing_data <= user_quad[user][quad];
+            end
+          end
+
+          if (edges <= QUEUE_BEATS) begin
+            if (!ing_taken)
+              fail($sformatf("stalled burst: no beat accepted at clk_ing edge %0d, %0d expected in a row",
+                             edges, QUEUE_BEATS));
+            if (ing_ready !== (edges < QUEUE_BEATS))
+              fail($sformatf("stalled burst: ing_ready %b after clk_ing edge %0d, falling after edge %0d expected",
+                             ing_ready, edges, QUEUE_BEATS));
+          end else if (!rose) begin
+            // the last group's hold ends HOLD_END_CYCLES - 1 clk edges after it was accepted,
+            // and the head beat leaves the head register at the next edge
+            edge_time = $realtime - DRIVE_DELAY;
+            if (stall_sent == STALL_GROUPS) begin
+              write_time = stall_taken + HOLD_END_CYCLES * clk_period;
+              if (edge_time > write_time - EDGE_MARGIN && edge_time < write_time + EDGE_MARGIN)
+                near_write = 1'b1;
+              if (edge_time > write_time)
+                after_write++;
+            end
+            if (ing_ready === 1'b1) begin
+              rose = 1'b1;
+              rise_edges = after_write;
+              if (after_write != READY_RISE_EDGES && !(near_write && after_write == READY_RISE_EDGES + 1))
+                fail($sformatf("stalled burst: ing_ready rose at clk_ing edge %0d after the head beat's write, %0d expected",
+                               after_write, READY_RISE_EDGES));
+            end else if (ing_taken) begin
+              fail($sformatf("stalled burst: beat accepted at clk_ing edge %0d with ing_ready low", edges));
+            end else if (after_write > READY_RISE_EDGES + 1) begin
+              fail($sformatf("stalled burst: ing_ready still low %0d clk_ing edges after the head beat's write",
+                             after_write));
+              rose = 1'b1;
+            end
+          end
+        end
+        ing_valid <= 1'b0;
+        ing_addr <= rng_phase.bits()[8:0];
+        ing_data <= {rng_phase.bits(), rng_phase.bits()};
+        $display("stalled burst: ing_ready fell after beat %0d and rose at clk_ing edge %0d after the head beat's write",
+                 fall_beats, rise_edges);
+      end
+    join
+    settle();
+  endtask
+
+  task automatic closing_phases();
+    int steady;
+    int moving;
+    real taken;
+
+    // user 31 is left out, so that no user of these phases matches a reset value of all ones
+    steady = rng_phase.below(31);
+    moving = (steady + 1 + rng_phase.below(30)) % 31;
+    for (int tag = 0; tag < 256; tag++)
+      tag_state[tag] = TAG_FREE;
+    phase_tag = rng_phase.below(256);
+    drain_mode = 1'b1;
+    next_clk_edge();
+
+    send_request({2'b01, 40'd0, PHASE_SNR_SHIFT, PHASE_SNR_MANT}, taken);
+    for (int quad = 0; quad < 16; quad++) begin
+      user_quad[steady][quad] = random_beat(0, 1 << rng_phase.range(8, 14));
+      user_quad[moving][quad] = random_beat(0, 127);
+    end
+    load_user(steady);
+    load_user(moving);
+    settle();
+
+    reload_trials(steady, moving);
+    queue_stall(steady);
+  endtask
+
   // main sequence
   initial begin
     real limit;
@@ -975,6 +1357,9 @@ module gre_tb;
     for (int tag = 0; tag < 256; tag++) begin
       tag_state[tag] = TAG_FREE;
       tag_word[tag] = '0;
+      tag_other[tag] = '0;
+      tag_has_other[tag] = 1'b0;
+      tag_took_other[tag] = 1'b0;
       tag_run[tag] = -1;
       tag_position[tag] = -1;
     end
@@ -991,6 +1376,9 @@ module gre_tb;
     rng_request = new(seed, 2);
     rng_result = new(seed, 3);
     rng_reset = new(seed, 4);
+    rng_phase = new(seed, 5);
+    for (int f = 0; f < 256; f++)
+      log_table[f] = int'($floor(256.0 * $ln(1.0 + f / 256.0) / $ln(2.0) + 0.5));
 
     // clock phases from the seed
     clk_start = 0.1 + clk_period * rng_setup.fraction();
@@ -1041,6 +1429,8 @@ module gre_tb;
             + 3000.0 * (segment_count + reset_total));
     if (!light_traffic)
       limit = limit * 3.0;
+    if (test_name == "ingest")
+      limit += PHASE_TIME;
     fork
       begin
         #(limit);
@@ -1081,6 +1471,9 @@ module gre_tb;
         end
       endcase
     end
+
+    if (test_name == "ingest")
+      closing_phases();
 
     // late or extra results
     drain_mode = 1'b1;
