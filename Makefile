@@ -33,7 +33,10 @@ COMMON := flow/settings.tcl flow/lib.tcl
 
 LOGS := $(BUILD)/logs
 
-.PHONY: all synth floorplan pdn scan place spares stitch cts grt route eco final check-final ci-checks scan-shift views signoff ci ci-function ci-model ci-rtl ci-flow ci-early ci-floorplan-check clean FORCE
+RESPIN ?= build/respin
+RESPIN_FLOW := $(RESPIN)/flow
+
+.PHONY: base-checks base-signoff all synth floorplan pdn scan place spares stitch cts grt route eco final check-final ci-checks scan-shift views signoff ci ci-function ci-model ci-rtl ci-flow ci-early ci-floorplan-check clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -54,7 +57,7 @@ final: $(BUILD)/final.gds
 # Each stage depends on a digest of its inputs' content, not on their dates. The digest file is rewritten only
 # when the content changes, so a fresh checkout with a warm build folder reruns nothing.
 define digest
-	@mkdir -p $(LOGS)
+	@mkdir -p $(LOGS) $(@D)
 	@sha256sum $(1) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
 endef
@@ -152,7 +155,8 @@ clean:
 # checks of every landing
 SIGNOFF ?= signoff
 
-ci: ci-model ci-rtl ci-function ci-flow ci-early
+# ci-function, ci-respin and the flow through placement are independent; .ci/run runs them side by side
+ci: ci-model ci-rtl ci-function ci-flow ci-early ci-respin
 
 # the committed cases must be what the generator writes, and each must replay through the model
 ci-model:
@@ -169,7 +173,7 @@ ci-rtl:
 	tests/xcheck/run.sh --bad
 
 ci-function:
-	$(SIGNOFF) run signoff/gre.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	$(SIGNOFF) run signoff/gre.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/function
 
 ci-early: $(BUILD)/5_place.odb
 	$(SIGNOFF) run signoff/gre.toml --early $(BUILD)/5_place.odb
@@ -195,6 +199,103 @@ views: $(BUILD)/views/gre_FF.lib
 $(BUILD)/views/gre_FF.lib: $(BUILD)/final.gds flow/views.tcl $(SDC) $(COMMON)
 	$(OPENROAD) flow/views.tcl > $(LOGS)/views.log 2>&1 || (tail -40 $(LOGS)/views.log; exit 1)
 
-# the whole base revision from RTL to GDS, the project's checks, and the sign-off
-signoff: ci-model ci-rtl $(BUILD)/final.gds check-final ci-checks scan-shift views
+# Both revisions from RTL to GDS, the project's checks, and both sign-offs. The respin is signed off even
+# when the base is not, and the target fails if either fails.
+signoff: base-checks respin-checks respin-views
+	status=0; \
+	$(SIGNOFF) run signoff/gre.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/gre_respin.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	exit $$status
+
+base-checks: ci-model ci-rtl $(BUILD)/final.gds check-final ci-checks scan-shift views respin-check-model $(RESPIN_FLOW)/1_synth.v
+
+base-signoff: ci-model ci-rtl $(BUILD)/final.gds check-final ci-checks scan-shift views
 	$(SIGNOFF) run signoff/gre.toml --record -j $(SIGNOFF_CORES)
+
+# respin sources: a fresh copy of the base with the change patches and the respin bench applied, and the
+# respin's cases written by its own model
+RESPIN_PATCHES := eco/change1.patch eco/change2.patch eco/bench.patch
+
+.PHONY: respin-src respin-check-model
+
+# a patch must apply exactly, since fuzz or a reject would mean the base moved under it
+respin-src:
+	rm -rf $(RESPIN)/src
+	mkdir -p $(RESPIN)/src
+	cp -r rtl tb model doc tests design.json flow constraints $(RESPIN)/src/
+	@for patch in $(RESPIN_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -p1 --no-backup-if-mismatch --fuzz=0 --forward -d $(RESPIN)/src < $$patch > $(RESPIN)/patch.log 2>&1; \
+	    status=$$?; \
+	    cat $(RESPIN)/patch.log; \
+	    if [ $$status -ne 0 ] || grep -qiE 'fuzz|reject|failed' $(RESPIN)/patch.log; then \
+	        echo "FAIL $$patch does not apply cleanly"; \
+	        exit 1; \
+	    fi; \
+	done
+	python3 $(RESPIN)/src/model/gen_cases.py --respin --out $(RESPIN)/src/tests/cases
+
+# the respin model's self-tests, its cases written twice alike and replayed, and the base cases still
+# replayed by its default settings
+respin-check-model: respin-src
+	python3 -m unittest discover -s $(RESPIN)/src/tests/model
+	rm -rf $(RESPIN)/cases
+	python3 $(RESPIN)/src/model/gen_cases.py --respin --out $(RESPIN)/cases > /dev/null
+	for case in $(RESPIN)/cases/*.hex; do cmp $$case $(RESPIN)/src/tests/cases/$$(basename $$case) || exit 1; done
+	for case in $(RESPIN)/src/tests/cases/*.hex; do python3 $(RESPIN)/src/model/gre_model.py --change1 --change2 $$case > /dev/null || exit 1; done
+	for case in tests/cases/*.hex; do python3 $(RESPIN)/src/model/gre_model.py $$case > /dev/null || exit 1; done
+
+# respin layout: the base's final database with both changes wired from spare cells, metal layers only
+RESPIN_LOGS := $(RESPIN_FLOW)/logs
+PYTHON_KLAYOUT ?= /opt/eda/bin/python3
+
+.PHONY: respin-synth respin-eco respin-final respin-checks respin-views respin-signoff ci-respin
+
+respin-synth: $(RESPIN_FLOW)/1_synth.v
+respin-eco: $(RESPIN_FLOW)/respin_eco.odb
+respin-final: $(RESPIN_FLOW)/final.gds
+
+# the patched RTL, synthesized by the base's script from the copy, is the netlist the respin is proved against
+$(RESPIN_FLOW)/1_synth.digest: respin-src FORCE
+	@mkdir -p $(RESPIN_LOGS)
+	$(call digest,$(RESPIN)/src/rtl/*.sv flow/synth.tcl flow/settings.tcl)
+
+$(RESPIN_FLOW)/1_synth.v: $(RESPIN_FLOW)/1_synth.digest
+	BUILD=$(RESPIN_FLOW) $(YOSYS) -c $(RESPIN)/src/flow/synth.tcl > $(RESPIN_LOGS)/1_synth.log 2>&1 || (tail -20 $(RESPIN_LOGS)/1_synth.log; exit 1)
+
+$(RESPIN_FLOW)/respin_eco.digest: $(BUILD)/final.gds FORCE
+	@mkdir -p $(RESPIN_LOGS)
+	$(call digest,$(BUILD)/final.odb $(BUILD)/final.spef eco/respin.tcl flow/extract.tcl flow/extract_db.tcl $(SDC) $(COMMON))
+
+$(RESPIN_FLOW)/respin_eco.odb: $(RESPIN_FLOW)/respin_eco.digest
+	BUILD=$(RESPIN_FLOW) BASE_BUILD=$(BUILD) $(OPENROAD) eco/respin.tcl > $(RESPIN_LOGS)/respin_eco.log 2>&1 || (tail -40 $(RESPIN_LOGS)/respin_eco.log; exit 1)
+
+# the base's final stage writes the respin's database, DEF, netlist, GDS and SPEF; its rows are already full
+$(RESPIN_FLOW)/final.digest: $(RESPIN_FLOW)/respin_eco.odb FORCE
+	$(call digest,$(RESPIN_FLOW)/respin_eco.odb flow/final.tcl flow/extract.tcl $(COMMON))
+
+$(RESPIN_FLOW)/final.gds: $(RESPIN_FLOW)/final.digest
+	BUILD=$(RESPIN_FLOW) FINAL_FROM=respin_eco $(OPENROAD_8) flow/final.tcl > $(RESPIN_LOGS)/final.log 2>&1 || (tail -40 $(RESPIN_LOGS)/final.log; exit 1)
+
+# spare cells only and each change within 30 gates, and the layer XOR; each seen to fail on broken copies
+respin-checks: $(RESPIN_FLOW)/final.gds
+	python3 eco/check_respin.py $(BUILD)/final.def $(RESPIN_FLOW)/final.def --report $(RESPIN_FLOW)/reports/check_respin.txt
+	python3 tests/cases/respin_bad.py $(BUILD)/final.def $(RESPIN_FLOW)/final.def --out $(RESPIN_FLOW)/bad
+	$(PYTHON_KLAYOUT) eco/xor.py $(BUILD)/final.gds $(RESPIN_FLOW)/final.gds --report $(RESPIN_FLOW)/reports/xor.txt
+	$(PYTHON_KLAYOUT) tests/cases/xor_bad.py $(BUILD)/final.gds --out $(RESPIN_FLOW)/bad
+	CHECK_DB=$(RESPIN_FLOW)/final.odb $(OPENROAD) flow/check_floorplan.tcl > $(RESPIN_LOGS)/check_floorplan_final.log 2>&1 || (cat $(RESPIN_LOGS)/check_floorplan_final.log; exit 1)
+	mkdir -p $(RESPIN_FLOW)/reports && cp $(BUILD)/reports/scan_chains.txt $(RESPIN_FLOW)/reports/
+	BUILD=$(RESPIN_FLOW) tests/scan/run.sh
+
+respin-views: $(RESPIN_FLOW)/views/gre_FF.lib
+
+$(RESPIN_FLOW)/views/gre_FF.lib: $(RESPIN_FLOW)/final.gds flow/views.tcl $(SDC) $(COMMON)
+	BUILD=$(RESPIN_FLOW) $(OPENROAD) flow/views.tcl > $(RESPIN_LOGS)/views.log 2>&1 || (tail -40 $(RESPIN_LOGS)/views.log; exit 1)
+
+respin-signoff: respin-check-model $(RESPIN_FLOW)/1_synth.v $(RESPIN_FLOW)/final.gds respin-checks respin-views
+	$(SIGNOFF) run signoff/gre_respin.toml --record -j $(SIGNOFF_CORES)
+
+# function checks of the patched design, and its synthesized netlist's constraints
+ci-respin: respin-check-model $(RESPIN_FLOW)/1_synth.v
+	$(SIGNOFF) run signoff/gre_respin.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/respin_function
+	$(SIGNOFF) run signoff/gre_respin.toml --early $(RESPIN_FLOW)/1_synth.v

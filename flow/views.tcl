@@ -46,17 +46,34 @@ if {[info exists ::env(VIEWS_CORNER)]} {
     exit 0
 }
 
-# abstract and netlist
+# constraints of one mode as read, in a session of its own
+if {[info exists ::env(VIEWS_MODE)]} {
+    set mode $::env(VIEWS_MODE)
+    read_libraries
+    set ::clock_tree_built 1
+    read_constraints [file join $project_dir constraints gre_$mode.sdc]
+    write_sdc -no_timestamp [file join $view_dir ${design}_$mode.sdc]
+    exit 0
+}
+
+# layout, abstract and netlist
+file copy -force [file join $build_dir final.gds] [file join $view_dir $design.gds]
 write_abstract_lef [file join $view_dir $design.lef]
 write_verilog [file join $view_dir $design.v]
 
-# constraints as read
 read_libraries
-set ::clock_tree_built 1
-read_constraints [file join $project_dir constraints gre_func.sdc]
-write_sdc -no_timestamp [file join $view_dir $design.sdc]
+foreach mode {func shift} {
+    set ::env(VIEWS_MODE) $mode
+    if {[catch {exec openroad -no_init -no_splash -exit -threads 2 [info script] \
+                    > [file join $view_dir ${design}_$mode.log] 2>@1}]} {
+        puts "Error: constraints of mode $mode failed, see [file join $view_dir ${design}_$mode.log]"
+        exit 1
+    }
+}
+unset ::env(VIEWS_MODE)
 
 # parasitics
+# The kit's extraction rules hold one RC corner, so one SPEF serves SS, TT and FF.
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef [file join $view_dir $design.spef]
 
@@ -71,6 +88,6 @@ foreach corner $corners {
 }
 unset ::env(VIEWS_CORNER)
 
-foreach file [lsort [glob -directory $view_dir -types f *.lef *.lib *.v *.sdc *.spef]] {
+foreach file [lsort [glob -directory $view_dir -types f *.gds *.lef *.lib *.v *.sdc *.spef]] {
     puts [format "%-40s %10d bytes" [file tail $file] [file size $file]]
 }

@@ -1,0 +1,381 @@
+# Metal-only respin on the base's routed and filled database. Both changes are made by reconnecting spare
+# cells that the base placed for them, so no cell is added, removed, moved or resized, and the fill stays.
+# Only the nets whose pins change lose their wires and are routed again.
+source [file join [file dirname [info script]] .. flow lib.tcl]
+source [file join [file dirname [info script]] .. flow extract.tcl]
+set_thread_count 4
+set corners {SS FF TT}
+
+set base_dir [file normalize $::env(BASE_BUILD)]
+read_db [file join $base_dir final.odb]
+read_libraries
+set ::clock_tree_built 1
+read_constraints [file join $project_dir constraints gre_func.sdc]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set log [open [file join $report_dir respin_edits.txt] w]
+
+proc fail {message} {
+    puts "Error: $message"
+    exit 1
+}
+
+proc net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        fail "no net $name"
+    }
+    return $net
+}
+
+proc inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        fail "no instance $name"
+    }
+    return $inst
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    fail "net [$net getName] has no driver"
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# A net that carries the complement of net: the input of the inverter that drives it.
+proc complement {net} {
+    set iterm [driver $net]
+    set inst [$iterm getInst]
+    if {![string match INVx* [[$inst getMaster] getName]]} {
+        fail "[$net getName] is not driven by an inverter"
+    }
+    return [[$inst findITerm A] getNet]
+}
+
+# timing of the paths that the changes use, at SS on the base's parasitics and again after the route
+proc report_paths {file} {
+    set channel [open $file w]
+    close $channel
+    set lanes [get_pins -hierarchical {*coef0_*/D *coef1_*/D}]
+    report_checks -path_delay max -scenes SS -to $lanes -group_path_count 4 -format end >> $file
+    report_checks -path_delay max -scenes SS -to $lanes -fields {slew cap fanout} >> $file
+    foreach through {u_recip/recip_clamp u_recip/recip_in_valid u_seq/res_load core_rst} {
+        report_checks -path_delay max -scenes SS -through [get_nets $through] -format end >> $file
+    }
+    foreach flop $::respin_flops {
+        report_checks -path_delay max -scenes SS -to [get_pins $flop/D] -format end >> $file
+        report_checks -path_delay min -scenes FF -to [get_pins $flop/D] -format end >> $file
+    }
+    report_checks -path_delay max -scenes SS -to [get_ports {res_data[63]}] -format end >> $file
+    report_checks -path_delay min -scenes FF -to [get_ports {res_data[63]}] -format end >> $file
+}
+
+set sticky_flop spare_result_sdfh_1
+set bit_flop spare_result_sdfh_2
+set respin_flops [list $sticky_flop $bit_flop]
+read_layout_spef [file join $base_dir final.spef]
+report_paths [file join $report_dir respin_paths_before.txt]
+
+global_route -start_incremental
+
+# spare cells by kind, nearest first
+set used {}
+proc take {kind x y {prefix spare_}} {
+    set best ""
+    set best_distance 1e9
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![string match $prefix* $name] || [dict exists $::used $name]} {
+            continue
+        }
+        if {[[$inst getMaster] getName] ne "${kind}_ASAP7_75t_$::main_vt"} {
+            continue
+        }
+        lassign [center $inst] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        fail "no free spare $kind"
+    }
+    dict set ::used [$best getName] 1
+    return $best
+}
+
+# Every input of a spare sits on its group's tie net until it is connected here.
+set changed_nets {}
+# Spares are dont_touch, which odb enforces on every pin, so each is released while it is wired.
+proc hook {inst pin net} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set ::changed_nets [$old getName] 1
+        set old_held [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $old_held
+    }
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $net_held
+    dict set ::changed_nets [$net getName] 1
+    $inst setDoNotTouch $held
+}
+
+proc new_net {name} {
+    if {[$::block findNet $name] ne "NULL"} {
+        fail "net $name exists"
+    }
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType SIGNAL
+    dict set ::changed_nets $name 1
+    return $net
+}
+
+# The loads of a coefficient net that belong to the lanes: coefficient registers, and buffers that feed them.
+# The quantizer's own hold logic stays on the register's value, so where a buffer feeds both, its other loads
+# go back to the register's net. Each move is a pin and the side it goes to.
+proc lane_moves {net} {
+    set moves {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set lane [lane_count [sinks $inst]]
+        if {$lane == 0} {
+            continue
+        }
+        lappend moves [list $iterm lane]
+        if {$lane == [llength [sinks $inst]]} {
+            continue
+        }
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$load isOutputSignal]} {
+                continue
+            }
+            set sinks [sinks [$load getInst]]
+            if {[lane_count $sinks] == 0} {
+                lappend moves [list $load register]
+            } elseif {[lane_count $sinks] != [llength $sinks]} {
+                fail "[[$load getInst] getName] on [$net getName] feeds both lanes and other logic"
+            }
+        }
+    }
+    return $moves
+}
+
+proc lane_count {sinks} {
+    set count 0
+    foreach sink $sinks {
+        if {[regexp {^g_lane.*coef[01]_[iq]} $sink]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc sinks {inst} {
+    if {![regexp {^BUFx} [[$inst getMaster] getName]]} {
+        return [list [$inst getName]]
+    }
+    set found {}
+    set out [[$inst findITerm Y] getNet]
+    foreach iterm [$out getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend found {*}[sinks [$iterm getInst]]
+        }
+    }
+    return $found
+}
+
+# change 1: each component saturates under its own range flag
+# out[b] = flag ? ~sign : in[b] for bits 8 to 0, as AO22 (flag, ~sign, ~flag, in[b]); bit 9 is unchanged.
+set change1 {}
+foreach part {i q} {
+    set sign [net "coef_${part}\\\[9\\\]"]
+    set flag [net coef_oor_$part]
+    set not_sign [complement $sign]
+    set not_flag [complement $flag]
+    puts $log "change 1 $part: sign [$sign getName], ~sign [$not_sign getName], flag [$flag getName], ~flag [$not_flag getName]"
+    for {set bit 0} {$bit < 9} {incr bit} {
+        set source [net "coef_${part}\\\[$bit\\\]"]
+        set moves [lane_moves $source]
+        if {[llength $moves] == 0} {
+            fail "[$source getName] has no lane loads"
+        }
+        lassign [center [[driver $source] getInst]] x y
+        set gate [take AO22x1 $x $y spare_quant]
+        set out [new_net respin_coef_lane_${part}_$bit]
+        hook $gate A1 $flag
+        hook $gate A2 $not_sign
+        hook $gate B1 $not_flag
+        hook $gate B2 $source
+        hook $gate Y $out
+        set moved {}
+        foreach move $moves {
+            lassign $move iterm side
+            set old [$iterm getNet]
+            dict set changed_nets [$old getName] 1
+            $iterm disconnect
+            if {$side eq "lane"} {
+                $iterm connect $out
+                lappend moved [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            } else {
+                $iterm connect $source
+                lappend moved "([[$iterm getInst] getName]/[[$iterm getMTerm] getName] back to the register)"
+            }
+        }
+        dict set changed_nets [$source getName] 1
+        lappend change1 [$gate getName]
+        puts $log "change 1 ${part}\[$bit\]: [$gate getName] drives [join $moved { }]"
+    }
+}
+
+# change 2: low-energy status, sticky until the core reset, and result bit 63 loaded with the result register
+# The spare flops have QN only, so each holds its bit true and its QN carries the complement:
+#   sticky D = AOI21 (~sticky, ~set, core_rst) = ~core_rst & (sticky | set), set = recip_in_valid & recip_clamp
+#   bit D    = AOI21 (~res_load, ~bit, res_load & ~sticky) = res_load ? sticky : bit
+#   res_data[63] = ~(~bit)
+set change2 {}
+set sticky [inst $sticky_flop]
+set bit [inst $bit_flop]
+set not_sticky [[$sticky findITerm QN] getNet]
+set not_bit [[$bit findITerm QN] getNet]
+set clamp [net u_recip/recip_clamp]
+set strobe [net u_recip/recip_in_valid]
+set reset [net core_rst]
+set load [net u_seq/res_load]
+set not_load [complement $load]
+puts $log "change 2: ~sticky [$not_sticky getName], ~bit [$not_bit getName], ~res_load [$not_load getName]"
+
+lassign [center [[driver $clamp] getInst]] x y
+set nand [take NAND2x1 $x $y]
+set not_set [new_net respin_low_energy_set_n]
+hook $nand A $strobe
+hook $nand B $clamp
+hook $nand Y $not_set
+
+lassign [center $sticky] x y
+set hold_sticky [take AOI21x1 $x $y]
+set sticky_next [new_net respin_low_energy_next]
+hook $hold_sticky A1 $not_sticky
+hook $hold_sticky A2 $not_set
+hook $hold_sticky B $reset
+hook $hold_sticky Y $sticky_next
+hook $sticky D $sticky_next
+
+lassign [center $bit] x y
+set and [take AND2x2 $x $y]
+set load_sticky [new_net respin_res_low_energy_load]
+hook $and A $load
+hook $and B $not_sticky
+hook $and Y $load_sticky
+set select [take AOI21x1 $x $y]
+set bit_next [new_net respin_res_low_energy_next]
+hook $select A1 $not_load
+hook $select A2 $not_bit
+hook $select B $load_sticky
+hook $select Y $bit_next
+hook $bit D $bit_next
+
+set port [$block findBTerm {res_data[63]}]
+set port_net [$port getNet]
+dict set changed_nets [$port_net getName] 1
+$port disconnect
+set inverter [take INVx1 $x $y]
+set out [new_net respin_res_data_63]
+hook $inverter A $not_bit
+hook $inverter Y $out
+$port connect $out
+lappend change2 [$nand getName] [$hold_sticky getName] [$and getName] [$select getName] [$inverter getName] \
+    $sticky_flop $bit_flop
+foreach name $change2 {
+    puts $log "change 2: $name [[[inst $name] getMaster] getName]"
+}
+
+# gate counts by change and kind
+foreach change {change1 change2} {
+    set kinds [dict create]
+    foreach name [set $change] {
+        dict incr kinds [regsub {_ASAP7_75t_.*} [[[inst $name] getMaster] getName] {}]
+    }
+    puts $log "$change: [llength [set $change]] cells: $kinds"
+    puts "$change: [llength [set $change]] cells: $kinds"
+    if {[llength [set $change]] > 30} {
+        fail "$change uses [llength [set $change]] cells, over 30"
+    }
+}
+
+# wires of the changed nets go, and the incremental global route gives them guides
+set destroyed 0
+foreach name [lsort [dict keys $changed_nets]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts $log "changed nets: [dict size $changed_nets], wires destroyed: $destroyed"
+puts $log "  [join [lsort [dict keys $changed_nets]] { }]"
+flush $log
+global_route -end_incremental
+
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock M4-$route_top_layer
+set route_start [clock seconds]
+detailed_route -output_drc [file join $report_dir respin_route_drc.rpt] -drc_report_iter_step 10 -verbose 1
+set route_seconds [expr {[clock seconds] - $route_start}]
+set markers 0
+if {[file exists [file join $report_dir respin_route_drc.rpt]]} {
+    set channel [open [file join $report_dir respin_route_drc.rpt]]
+    foreach line [split [read $channel] \n] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $channel
+}
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+puts $log "detailed route: $route_seconds s, $markers markers, $unrouted unrouted nets"
+close $log
+write_db [file join $build_dir respin_eco.odb]
+write_def [file join $build_dir respin_eco.def]
+
+# timing after the change, on a child session's extraction
+set spef [file join $build_dir respin_eco.spef]
+set ::env(EXTRACT_DB) [file join $build_dir respin_eco.odb]
+set ::env(EXTRACT_SPEF) $spef
+exec openroad -no_init -no_splash -exit -threads 4 [file join $project_dir flow extract_db.tcl] \
+    > [file join $build_dir logs respin_extract.log] 2>@1
+read_layout_spef $spef
+report_paths [file join $report_dir respin_paths_after.txt]
+report_stage respin_eco
+if {$markers > 0 || $unrouted > 0} {
+    fail "respin route left $markers markers and $unrouted unrouted nets"
+}
