@@ -36,7 +36,7 @@ LOGS := $(BUILD)/logs
 RESPIN ?= build/respin
 RESPIN_FLOW := $(RESPIN)/flow
 
-.PHONY: base-checks base-signoff all synth floorplan pdn scan place spares stitch cts grt route eco final check-final ci-checks scan-shift views signoff ci ci-function ci-model ci-rtl ci-flow ci-early ci-floorplan-check clean FORCE
+.PHONY: base-signoff all synth floorplan pdn scan place spares stitch cts grt route eco final check-final ci-checks scan-shift views signoff ci ci-function ci-model ci-rtl ci-flow ci-early ci-floorplan-check clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -199,15 +199,17 @@ views: $(BUILD)/views/gre_FF.lib
 $(BUILD)/views/gre_FF.lib: $(BUILD)/final.gds flow/views.tcl $(SDC) $(COMMON)
 	$(OPENROAD) flow/views.tcl > $(LOGS)/views.log 2>&1 || (tail -40 $(LOGS)/views.log; exit 1)
 
-# Both revisions from RTL to GDS, the project's checks, and both sign-offs. The respin is signed off even
-# when the base is not, and the target fails if either fails.
-signoff: base-checks respin-checks respin-views
+# Both revisions from RTL to GDS, every project check and both sign-offs. Each check and sign-off runs even
+# when an earlier one fails, and the target fails if any of them does.
+signoff: ci-model ci-rtl $(BUILD)/final.gds views respin-check-model $(RESPIN_FLOW)/1_synth.v $(RESPIN_FLOW)/final.gds respin-views
 	status=0; \
+	$(MAKE) check-final || status=1; \
+	$(MAKE) ci-checks || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) -k respin-checks || status=1; \
 	$(SIGNOFF) run signoff/gre.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/gre_respin.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	exit $$status
-
-base-checks: ci-model ci-rtl $(BUILD)/final.gds check-final ci-checks scan-shift views respin-check-model $(RESPIN_FLOW)/1_synth.v
 
 base-signoff: ci-model ci-rtl $(BUILD)/final.gds check-final ci-checks scan-shift views
 	$(SIGNOFF) run signoff/gre.toml --record -j $(SIGNOFF_CORES)
@@ -279,13 +281,16 @@ $(RESPIN_FLOW)/final.gds: $(RESPIN_FLOW)/final.digest
 
 # spare cells only and each change within 30 gates, and the layer XOR; each seen to fail on broken copies
 respin-checks: $(RESPIN_FLOW)/final.gds
-	python3 eco/check_respin.py $(BUILD)/final.def $(RESPIN_FLOW)/final.def --report $(RESPIN_FLOW)/reports/check_respin.txt
-	python3 tests/cases/respin_bad.py $(BUILD)/final.def $(RESPIN_FLOW)/final.def --out $(RESPIN_FLOW)/bad
-	$(PYTHON_KLAYOUT) eco/xor.py $(BUILD)/final.gds $(RESPIN_FLOW)/final.gds --report $(RESPIN_FLOW)/reports/xor.txt
-	$(PYTHON_KLAYOUT) tests/cases/xor_bad.py $(BUILD)/final.gds --out $(RESPIN_FLOW)/bad
-	CHECK_DB=$(RESPIN_FLOW)/final.odb $(OPENROAD) flow/check_floorplan.tcl > $(RESPIN_LOGS)/check_floorplan_final.log 2>&1 || (cat $(RESPIN_LOGS)/check_floorplan_final.log; exit 1)
-	mkdir -p $(RESPIN_FLOW)/reports && cp $(BUILD)/reports/scan_chains.txt $(RESPIN_FLOW)/reports/
-	BUILD=$(RESPIN_FLOW) tests/scan/run.sh
+	@mkdir -p $(RESPIN_FLOW)/reports $(RESPIN_FLOW)/bad
+	status=0; \
+	python3 eco/check_respin.py $(BUILD)/final.def $(RESPIN_FLOW)/final.def --report $(RESPIN_FLOW)/reports/check_respin.txt || status=1; \
+	python3 tests/cases/respin_bad.py $(BUILD)/final.def $(RESPIN_FLOW)/final.def --out $(RESPIN_FLOW)/bad || status=1; \
+	$(PYTHON_KLAYOUT) eco/xor.py $(BUILD)/final.gds $(RESPIN_FLOW)/final.gds --report $(RESPIN_FLOW)/reports/xor.txt || status=1; \
+	$(PYTHON_KLAYOUT) tests/cases/xor_bad.py $(BUILD)/final.gds --out $(RESPIN_FLOW)/bad || status=1; \
+	CHECK_DB=$(RESPIN_FLOW)/final.odb $(OPENROAD) flow/check_floorplan.tcl > $(RESPIN_LOGS)/check_floorplan_final.log 2>&1 || { cat $(RESPIN_LOGS)/check_floorplan_final.log; status=1; }; \
+	cp $(BUILD)/reports/scan_chains.txt $(RESPIN_FLOW)/reports/; \
+	BUILD=$(RESPIN_FLOW) tests/scan/run.sh || status=1; \
+	exit $$status
 
 respin-views: $(RESPIN_FLOW)/views/gre_FF.lib
 

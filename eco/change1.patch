@@ -131,7 +131,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  
  Clocks, resets and crossings
  ----------------------------
-@@ -402,8 +446,11 @@
+@@ -402,8 +446,16 @@
  
  The reference model in ``model/`` is a transaction-level Python model of the
  block: ingest beats, request words and resets go in, result words come out. It
@@ -140,8 +140,13 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +carries a switch for each respin change, and both are off by default. Its
 +generator writes the cases in ``tests/cases/``, which the top-level testbench
 +in ``tb/`` replays. With ``--respin`` it writes the expected results of this
-+revision instead, and adds the case ``saturate``, whose groups have
-+coefficients saturated in +I, +Q, -I and -Q.
++revision instead, and adds the case ``saturate``. Its groups have
++coefficients saturated in +I, +Q, -I and -Q, and in I and Q at once in each
++of the four sign pairs. A full-scale channel loaded in the supported order
++does not reach both at once, so for those groups the case loads one member
++with quads 0 and 15 last, an order outside the supported use (Isabela-GRE
++interface, Block exponent) whose overflowing first pass the model still
++gives bit for bit.
  
  Case files
    A case is a text file for ``$readmemh`` into a 128-bit memory. Each record
@@ -202,7 +207,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          residual = score_group([first, second], [4, 4], 0x8000, 40)["basis"][1]
          sign = -1 if len(found) % 2 else 1
          third = [(sign * (FULL_SCALE if i >= 0 else -FULL_SCALE),
-@@ -364,6 +370,36 @@
+@@ -364,6 +370,76 @@
      return found
  
  
@@ -236,10 +241,50 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    return found
 +
 +
++def both_saturation_sets(rng, signs):
++    """Triples whose third member gets a coefficient out of range in I and Q at once.
++
++    A full-scale third member loaded in the supported order leaves the smaller part far
++    inside the range, so the third member here has quads 0 and 15 zero and the others at
++    +-3, set 45 degrees off the residual of a close pair by the wanted signs. Loaded with
++    quads 0 and 15 last, as in case_extreme, it gets exponent 15 and its first pass
++    overflows. A triple is kept only if every flagged coefficient of the group has both
++    parts out of range with the wanted signs, and with the opposite signs once the close
++    pair is swapped, which negates its residual.
++    """
++    found = []
++    for sign_i, sign_q in signs:
++        while True:
++            first, second = close_pair(rng)
++            residual = score_group([first, second], [4, 4], 0x8000, 40)["basis"][1]
++            third = [(0, 0)] * 4
++            for i, q in residual[4:ANTENNAS - 4]:
++                turned = complex(i, q) * complex(sign_i, sign_q)
++                third.append((3 if turned.real >= 0 else -3, 3 if turned.imag >= 0 else -3))
++            third += [(0, 0)] * 4
++            kept = both_saturated(score_group([first, second, third], [4, 4, 15], 0x8000, 40),
++                                  sign_i, sign_q, every=True)
++            swapped = both_saturated(score_group([second, first, third], [4, 4, 15], 0x8000, 40),
++                                     -sign_i, -sign_q, every=True)
++            if kept and swapped:
++                found.append([first, second, third])
++                break
++    return found
++
++
++def both_saturated(detail, sign_i, sign_q, every=False):
++    """Some flagged coefficient, or with every each one, has both parts out of range with these signs."""
++    flagged = [coef for member in detail["members"] for coef in member["coefs"]
++               if coef["flag_i"] or coef["flag_q"]]
++    matches = [coef["flag_i"] and coef["flag_q"] and coef["q_i"] * sign_i > 0 and coef["q_q"] * sign_q > 0
++               for coef in flagged]
++    return bool(matches) and (all(matches) if every else any(matches))
++
++
  def near_repeat_pairs(rng, bits):
      """Search for channel pairs whose second member's residual energy has its leading one at each bit."""
      found = {}
-@@ -523,6 +559,34 @@
+@@ -523,6 +599,62 @@
      case.barrier()
  
  
@@ -270,11 +315,39 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        case.group(users[:3] + [users[2]] + users[3:7])
 +    case.barrier()
 +
++    # I and Q out of range at once, with third members loaded with quads 0 and 15 last, an order
++    # outside the supported use like the wrapped users of case_extreme
++    signs = [(1, 1), (-1, -1), (1, -1), (-1, 1)]
++    for index, trio in enumerate(both_saturation_sets(rng, signs)):
++        first = 3 * index
++        case.load(first, trio[0])
++        case.load(first + 1, trio[1])
++        for quad in list(range(1, QUADS - 1)) + [0, QUADS - 1]:
++            case.beat(first + 2, quad, trio[2])
++        assert case.model.exponent(first + 2) == 15
++    case.barrier()
++
++    # an SNR scale for the small third members, so their own terms show the saturated coefficient
++    case.config_scale(scale_for(1, 20))
++    for index, (sign_i, sign_q) in enumerate(signs):
++        first = 3 * index
++        assert both_saturated(case.group([first, first + 1, first + 2]), sign_i, sign_q)
++        users = [first + 1, first, first + 2] + rng.sample(others, 3)
++        assert both_saturated(case.group(users), -sign_i, -sign_q)
++    case.barrier()
++
++    case.config_scale(scale_for(12, 20))
++    for index, (sign_i, sign_q) in enumerate(signs):
++        first = 3 * index
++        users = [first, first + 1, first + 2] + rng.sample(others, 5)
++        assert both_saturated(case.group(users), sign_i, sign_q)
++    case.barrier()
++
 +
  def reset_case(case, op):
      rng = case.rng
      dropping = op in (OP_CORE_RESET, OP_BOTH_RESETS)
-@@ -581,17 +645,24 @@
+@@ -581,17 +713,24 @@
      ("reset_both", 1909, case_reset_both),
  ]
  

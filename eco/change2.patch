@@ -174,16 +174,25 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  
  Clocks, resets and crossings
  ----------------------------
-@@ -449,8 +502,18 @@
+@@ -449,13 +502,22 @@
  carries a switch for each respin change, and both are off by default. Its
  generator writes the cases in ``tests/cases/``, which the top-level testbench
  in ``tb/`` replays. With ``--respin`` it writes the expected results of this
--revision instead, and adds the case ``saturate``, whose groups have
--coefficients saturated in +I, +Q, -I and -Q.
-+revision instead, with both changes, and adds two cases: ``saturate``, whose
-+groups have coefficients saturated in +I, +Q, -I and -Q, and
-+``low_energy``, in which low-energy members set the status around core
-+resets, an ingest reset and a configuration packet.
+-revision instead, and adds the case ``saturate``. Its groups have
+-coefficients saturated in +I, +Q, -I and -Q, and in I and Q at once in each
+-of the four sign pairs. A full-scale channel loaded in the supported order
+-does not reach both at once, so for those groups the case loads one member
+-with quads 0 and 15 last, an order outside the supported use (Isabela-GRE
+-interface, Block exponent) whose overflowing first pass the model still
+-gives bit for bit.
++revision instead, with both changes, and adds two cases. The groups of
++``saturate`` have coefficients saturated in +I, +Q, -I and -Q, and in I and
++Q at once in each of the four sign pairs. A full-scale channel loaded in the
++supported order does not reach both at once, so for those groups the case
++loads one member with quads 0 and 15 last, an order outside the supported
++use (Isabela-GRE interface, Block exponent) whose overflowing first pass the
++model still gives bit for bit. In ``low_energy`` low-energy members set the
++status around core resets, an ingest reset and a configuration packet.
 +
 +The model sets the low-energy status in request order. In an expected word
 +of the respin, bit 63 is 0 for the groups accepted before the first group
@@ -222,7 +231,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          self.record(OP_REQUEST, word=word)
          self.record(OP_OPTIONAL if optional else OP_RESULT, word=result)
          return detail
-@@ -587,6 +589,106 @@
+@@ -655,6 +657,106 @@
      case.barrier()
  
  
@@ -329,7 +338,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  def reset_case(case, op):
      rng = case.rng
      dropping = op in (OP_CORE_RESET, OP_BOTH_RESETS)
-@@ -648,6 +750,7 @@
+@@ -716,6 +818,7 @@
  # written with --respin only, after the base cases
  RESPIN_CASES = [
      ("saturate", 2101, case_saturate),
@@ -337,7 +346,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  ]
  
  
-@@ -666,9 +769,9 @@
+@@ -734,9 +837,9 @@
          build(case)
          path = case.write(args.out)
          beats = sum(1 for record in case.records if record[0] == OP_BEAT)
