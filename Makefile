@@ -272,12 +272,18 @@ $(RESPIN_FLOW)/respin_eco.digest: $(BUILD)/final.gds FORCE
 $(RESPIN_FLOW)/respin_eco.odb: $(RESPIN_FLOW)/respin_eco.digest
 	BUILD=$(RESPIN_FLOW) BASE_BUILD=$(BUILD) $(OPENROAD) eco/respin.tcl > $(RESPIN_LOGS)/respin_eco.log 2>&1 || (tail -40 $(RESPIN_LOGS)/respin_eco.log; exit 1)
 
+$(RESPIN_FLOW)/respin_names.digest: $(RESPIN_FLOW)/respin_eco.odb FORCE
+	$(call digest,$(RESPIN_FLOW)/respin_eco.odb eco/respin_names.tcl $(COMMON))
+
+$(RESPIN_FLOW)/respin_names.odb: $(RESPIN_FLOW)/respin_names.digest
+	BUILD=$(RESPIN_FLOW) $(OPENROAD) eco/respin_names.tcl > $(RESPIN_LOGS)/respin_names.log 2>&1 || (tail -20 $(RESPIN_LOGS)/respin_names.log; exit 1)
+
 # the base's final stage writes the respin's database, DEF, netlist, GDS and SPEF; its rows are already full
-$(RESPIN_FLOW)/final.digest: $(RESPIN_FLOW)/respin_eco.odb FORCE
-	$(call digest,$(RESPIN_FLOW)/respin_eco.odb flow/final.tcl flow/extract.tcl $(COMMON))
+$(RESPIN_FLOW)/final.digest: $(RESPIN_FLOW)/respin_names.odb FORCE
+	$(call digest,$(RESPIN_FLOW)/respin_names.odb flow/final.tcl flow/extract.tcl $(COMMON))
 
 $(RESPIN_FLOW)/final.gds: $(RESPIN_FLOW)/final.digest
-	BUILD=$(RESPIN_FLOW) FINAL_FROM=respin_eco $(OPENROAD_8) flow/final.tcl > $(RESPIN_LOGS)/final.log 2>&1 || (tail -40 $(RESPIN_LOGS)/final.log; exit 1)
+	BUILD=$(RESPIN_FLOW) FINAL_FROM=respin_names $(OPENROAD_8) flow/final.tcl > $(RESPIN_LOGS)/final.log 2>&1 || (tail -40 $(RESPIN_LOGS)/final.log; exit 1)
 
 # spare cells only and each change within 30 gates, and the layer XOR; each seen to fail on broken copies
 respin-checks: $(RESPIN_FLOW)/final.gds

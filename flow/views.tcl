@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] lib.tcl]
 set_thread_count 2
+# the flow reads SS and FF, and the views add TT
+set corners {SS TT FF}
 
 set database [file join $build_dir final.odb]
 if {[info exists ::env(VIEWS_DB)]} {

@@ -53,7 +53,9 @@ def rewired_output(text):
     return re.sub(r"(- respin_res_data_63 )", rf"\1{pin} ", text, count=1)
 
 
-CASES = {"moved": moved, "resized": resized, "removed": removed, "tied": tied, "output": rewired_output}
+# each broken copy must fail for its own reason
+CASES = {"moved": (moved, "changed from"), "resized": (resized, "BUFx3"), "removed": (removed, "removed"),
+         "tied": (tied, "still on the tie net"), "output": (rewired_output, "has its output")}
 
 
 def main():
@@ -65,7 +67,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     text = open(args.respin).read()
     failed = []
-    for name, breaker in CASES.items():
+    for name, (breaker, reason) in CASES.items():
         broken = breaker(text)
         if broken == text:
             sys.exit(f"FAIL respin-bad: case {name} changed nothing")
@@ -74,10 +76,11 @@ def main():
             handle.write(broken)
         result = subprocess.run([sys.executable, CHECK, args.base, path, "--report", path + ".txt"],
                                 capture_output=True, text=True)
-        first = next((line for line in result.stdout.splitlines() if line.startswith("FAIL")), "no FAIL line")
-        if result.returncode == 0:
+        lines = [line for line in result.stdout.splitlines() if line.startswith("FAIL") and reason in line]
+        first = lines[0] if lines else "no FAIL line"
+        if result.returncode == 0 or not lines:
             failed.append(name)
-            print(f"FAIL respin-bad: the check passes the {name} copy")
+            print(f"FAIL respin-bad: the check does not fail the {name} copy for its reason ({reason})")
         else:
             print(f"PASS respin-bad: {name} copy fails: {first}")
     return 1 if failed else 0
