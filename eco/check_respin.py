@@ -71,12 +71,24 @@ def main():
     for instance, pin in changed:
         rewired[instance].append(pin)
     spares = sorted(name for name in rewired if name.startswith("spare_"))
+    # A base output may lose loads and gain spare inputs, and its net may be renamed, but it must not join
+    # pins that its net did not hold.
+    base_members = defaultdict(set)
+    for key, net in base_pins.items():
+        base_members[net].add(key)
+    members = defaultdict(set)
+    for key, net in pins.items():
+        members[net].add(key)
     for name in sorted(rewired):
         if name == "PIN" or name.startswith("spare_"):
             continue
-        outputs = [pin for pin in rewired[name] if pin in OUTPUTS]
-        if outputs:
-            errors.append(f"base cell {name} has its output {outputs[0]} rewired")
+        for pin in rewired[name]:
+            if pin not in OUTPUTS or (name, pin) not in pins:
+                continue
+            joined = {key for key in members[pins[(name, pin)]] - base_members.get(base_pins.get((name, pin)), set())
+                      if not key[0].startswith("spare_")}
+            if joined:
+                errors.append(f"base cell {name} has its output {pin} rewired to {sorted(joined)[0]}")
 
     # every used spare has all its inputs on logic nets, and spare flops keep clock and scan
     for name in spares:
