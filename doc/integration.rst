@@ -58,3 +58,43 @@ Spare cells
 The layout holds spare groups (inverter, buffer, NAND2, NOR2, AND2, OR2,
 XOR2, XNOR2, AOI21, OAI21, AO22, tie cells and a scan flop), so that a
 metal-only change can be made without moving any cell.
+
+Revisions
+---------
+
+Two revisions are delivered from the same placement. ``gre`` is the base.
+``gre_respin`` adds change 1 (saturating coefficient) and change 2 (the
+low-energy status in result bit 63), wired from spare cells of the base on
+M1 to M6 only; its pins, outline, placement, clock tree and every device
+layer are those of the base. The interface specification states how each
+revision's result word differs.
+
+Hand-off views
+--------------
+
+``make signoff`` writes each revision's views with ``flow/views.tcl``, under
+``build/flow/views`` for the base and ``build/respin/flow/views`` for the
+respin:
+
+=====================  ======================================================
+File                   Contents and what it was checked against
+=====================  ======================================================
+``gre.gds``            layout, the same file that sign-off's DRC and LVS
+                       judge
+``gre.lef``            abstract with pins and obstructions, from the final
+                       database
+``gre.v``              netlist of the final database, which sign-off's
+                       ``equiv`` and ``rtl`` prove and gate simulation runs
+``gre.spef``           parasitics from the kit's extraction rules; the rules
+                       hold one RC corner, so one file serves SS, TT and FF
+``gre_SS.lib``,        timing models, each written in a session with only its
+``gre_TT.lib``,        corner loaded and without a driving cell on the clock
+``gre_FF.lib``         ports, so that the fast view keeps the fast
+                       clock-to-output
+``gre_func.sdc``,      constraints of each mode as the flow and sign-off read
+``gre_shift.sdc``      them
+=====================  ======================================================
+
+The timing models rest on the typical-only fakeram views, so any arc through
+an SRAM is an estimate. The models were not compared with flat timing of a
+level above.

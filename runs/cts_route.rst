@@ -93,3 +93,47 @@ The timing, layout and decks groups did not finish, so slack, clocks,
 electrical, IR drop, DRC and LVS are unjudged. The clocks check is at risk
 (clk registers spread 72 ps around their mean against a 30 ps bar for port
 registers), as is hold at FF, and shift mode has not been repaired.
+
+Clock spread by branch
+----------------------
+
+On final-3 the registers of clk are clocked 365 to 481 ps after the clock
+port at SS, 116 ps apart, about 9% of the period. ``flow/clock_report.tcl``
+(run on final-3 with its flow extraction) groups the register clock pins by
+the clock gate that they sit behind and counts the tree cells between each
+pin and the port:
+
+=============================================  =====  ===========  ========  =====
+Branch                                          Pins  Arrival ps   Mean ps   Depth
+=============================================  =====  ===========  ========  =====
+ungated                                         2366  412.6-475.4     440.9  14-16
+lane 0 pipeline gate                            1429  365.1-414.1     400.2  11-12
+lane 1 pipeline gate                            1429  444.6-465.4     456.2     13
+lane 2 pipeline gate                            1429  422.0-439.6     430.5     13
+lane 3 pipeline gate                            1429  457.8-480.4     469.6     13
+lane coefficient gates (4 lanes)                 200  429.9-464.7     447.9  14-16
+ingest exponent gates                            256  470.1-481.2     474.0  16-17
+ingest head gate                                 141  409.2-453.7     420.2  13-14
+reduction store gate                             288  469.2-480.3     475.9     14
+SRAM clock pins                                   12  278.5-355.4     321.1      9
+=============================================  =====  ===========  ========  =====
+
+The spread comes from the gated branches, which the tree builder balances
+only coarsely against each other. Lane 0's pipeline gate reaches its 1,429
+registers with one or two tree levels fewer than the other lanes and is 56
+to 70 ps earlier on average, while the exponent and store gates are the
+latest. Inside one lane's branch the spread is 18 to 49 ps. The SRAM clock
+pins are hooked to the tree about 100 ps ahead of the registers on purpose
+(Clock tree, above) and are not part of the register spread. No useful skew
+is applied.
+
+The early lane 0 does not cost setup slack: the worst setup paths lie
+inside the reduction unit (``u_reduce/norm_mant`` to ``u_reduce/prod_i``),
+whose registers all sit behind one branch. Of the 4,108 hold buffers on
+final-3, about 3,300 sit in front of scan inputs (SI), where each chain hop
+is a direct QN to SI connection, 363 in front of the ingest queue's D pins
+in the clk_ing domain, 164 in the sequencer and only 65 in front of lane
+D pins. A tree
+that balanced the lanes better would therefore remove few hold buffers and
+no setup miss, so the tree stage was left unchanged and the clean run
+rebuilt it as it stands.

@@ -196,6 +196,95 @@ estimate.
      - 96,238
      - 12,825 (sign-off placement figure)
 
+   * - clean-1
+     - 87174ae
+     - ``make -j4 signoff`` from an empty build folder: placement
+     - +95.1 / +866 (ideal clocks)
+     - 0
+     - -14.5
+     - not routed
+     - not routed
+     - 88,156
+     - 12,094
+   * - clean-1
+     - 87174ae
+     - clock tree and repair
+     - +52.0 / +826 in the clock groups; -91.4 outside them
+     - 0 in the clock groups
+     - +8.9
+     - not routed
+     - not routed
+     - 95,696
+     - 12,980
+   * - clean-1
+     - 87174ae
+     - global route and repair
+     - +7.9 (scan_out[7]) / +824; -63.3 outside the clock groups
+     - 0 in the clock groups
+     - +10.0
+     - 0
+     - not routed
+     - 95,908
+     - 12,996
+   * - clean-1
+     - 87174ae
+     - detailed route, 12 threads, 3,636 s
+     - +36.2 / +853 (flow extraction); +16.9 over every group
+     - 0
+     - -5.5 at FF (scan paths)
+     - 0
+     - 0 router markers
+     - 95,908
+     - 12,996
+   * - clean-1
+     - 87174ae
+     - ECO: 30 split and 300 hold buffers, whole block routed again,
+       12 threads, 2,665 s
+     - +37.1 / +820 (flow extraction)
+     - 0
+     - +8.75 at FF
+     - 0
+     - 0 router markers
+     - 96,238
+     - 13,026
+   * - signoff-4
+     - clean-1 at 87174ae
+     - the whole sign-off inside ``make signoff``, 8 cores, 40 minutes:
+       SIGNOFF PASS, die-area goal judged
+     - +37.1 (SS, sign-off extraction); shift mode +0.93 ns
+     - 0
+     - +12.4 at SS, +11.4 at TT, +8.75 at FF
+     - 0
+     - DRC passes, LVS passes
+     - 96,238
+     - 12,825 (sign-off placement figure)
+   * - respin-1
+     - 80936a3 (route), 3dd8835 (names)
+     - respin on clean-1's final database: 18 + 7 spare cells, 77 nets
+       routed again, 4 threads, 3,513 s
+     - +757.9 on the broadcast stage; +17.0 over every group
+     - 0
+     - +8.74 at FF
+     - 0
+     - 0 router markers; 1 untouched net rerouted
+     - 96,238
+     - 13,026
+   * - signoff-r1
+     - respin-1 at c9a3ab1
+     - the whole sign-off of the respin, cut off before its verdict: every
+       check that had reported passed (among them equiv, rtl, frozen 7 of
+       7, gatesim 24 of 24, slack 39 of 39); drc, routing and goals had not
+       reported
+     - no verdict
+     -
+     -
+     -
+     -
+     - 96,238
+     -
+
 Records: place (place-1 and place-2), rtl_freeze, cts_route (cts-2, grt-2,
-route-1 and final-1), signoff (signoff-1, route-2, eco-1, the sign-off of
-final-2, eco-2 and the sign-off of final-3).
+route-1, final-1, and the clock spread by branch), signoff (signoff-1,
+route-2, eco-1, the sign-off of final-2, eco-2, the sign-off of final-3,
+and the flow's +17.0 ps report), clean (clean-1 and signoff-4), respin
+(respin-1).

@@ -256,3 +256,24 @@ over 1,297 cycles, and its failure on a bypassed flop), and the views. The
 project's clock report (late rising edge at the register clock pins, flow
 extraction): clk 365 to 481 ps at SS, mean 442 ps, skew 116 ps; 218 to 291
 ps at FF; clk_ing 210 to 248 ps at SS, skew 38 ps.
+
+The flow's eco-2 report of a +17.0 ps worst slack
+-------------------------------------------------
+
+The eco-2 report (``report_worst_slack -max`` over all three corners) gives
++17.04 ps, below the +37.06 ps of the clk group that it lists. Reporting
+every path group on the eco-2 database with the flow's extraction shows
+where it lies::
+
+    max_delay/setup group path delay
+    u_ingest/g_entry[7].entry_data[19]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L) 1213.14 1196.10   17.04 (MET)
+    u_ingest/g_entry[6].entry_data[129]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L) 1214.30 1189.38   24.92 (MET)
+
+The path runs from ``scan_in[1]`` (an input timed against clk) through the
+scan input buffer to the scan input of a clk_ing queue flop, and falls
+under the 1,250 ps bound of the clk to clk_ing crossing, so it forms the
+"path delay" group, which the flow's report does not list by name. It
+exists only because the flow leaves ``scan_en`` free, so that shift paths
+get hold repair. In sign-off's func mode ``scan_en`` is held at 0 and the
+path is not active; in shift mode it is timed by the ``slack`` check at the
+10 ns shift clock, where the worst shift setup slack is +0.93 ns.
