@@ -1,6 +1,6 @@
 # Metal-only respin on the base's routed and filled database. Both changes are made by reconnecting spare
 # cells that the base placed for them, so no cell is added, removed, moved or resized, and the fill stays.
-# Only the nets whose pins change lose their wires and are routed again.
+# Only the nets whose pins change lose their wires and are routed again; every other wire stays as it is.
 source [file join [file dirname [info script]] .. flow lib.tcl]
 source [file join [file dirname [info script]] .. flow extract.tcl]
 set_thread_count 4
@@ -83,8 +83,6 @@ set bit_flop spare_result_sdfh_2
 set respin_flops [list $sticky_flop $bit_flop]
 read_layout_spef [file join $base_dir final.spef]
 report_paths [file join $report_dir respin_paths_before.txt]
-
-global_route -start_incremental
 
 # spare cells by kind, nearest first
 set used {}
@@ -321,7 +319,9 @@ foreach change {change1 change2} {
     }
 }
 
-# wires of the changed nets go, and the incremental global route gives them guides
+# The changed nets lose their wires, and every other net keeps its own. The route runs in a scratch session from
+# the DEF, in which each net that keeps its wires is a special net whose shapes the routers cannot move; only the
+# changed nets' new wires are copied back here. Routing on the database itself rerouted an untouched neighbour.
 set destroyed 0
 foreach name [lsort [dict keys $changed_nets]] {
     set net [$block findNet $name]
@@ -337,12 +337,116 @@ foreach name [lsort [dict keys $changed_nets]] {
 puts $log "changed nets: [dict size $changed_nets], wires destroyed: $destroyed"
 puts $log "  [join [lsort [dict keys $changed_nets]] { }]"
 flush $log
-global_route -end_incremental
 
-set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock M4-$route_top_layer
+set edit_def [file join $build_dir respin_edit.def]
+set held_def [file join $build_dir respin_held.def]
+set routed_def [file join $build_dir respin_held_routed.def]
+set regular_file [file join $build_dir respin_regular.txt]
+set wires_file [file join $build_dir respin_wires.txt]
+write_def $edit_def
+set held_py [file join $project_dir eco held_def.py]
+if {[catch {exec python3 $held_py special $edit_def $held_def --tech-lef $tech_lef --regular $regular_file} result]} {
+    fail "held DEF: $result"
+}
+puts $log $result
+
+# The nets that stay regular, and so are routed, must be changed nets: a net without wires in the base would
+# otherwise be routed here unnoticed.
+set channel [open $regular_file]
+set regular [split [string trim [read $channel]] \n]
+close $channel
+set routed_nets {}
+foreach name $regular {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        fail "regular net $name of the held DEF is not in the database"
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {![dict exists $changed_nets $name]} {
+        if {$pins > 1} {
+            fail "net $name has no wires in the base and is not a changed net"
+        }
+        continue
+    }
+    if {$pins > 1} {
+        lappend routed_nets $name
+    }
+}
+puts $log "nets routed: [llength $routed_nets]"
+
+set ::env(HELD_DEF) $held_def
+set ::env(HELD_ROUTED_DEF) $routed_def
+set ::env(HELD_DRC) [file join $report_dir respin_route_drc.rpt]
 set route_start [clock seconds]
-detailed_route -output_drc [file join $report_dir respin_route_drc.rpt] -drc_report_iter_step 10 -verbose 1
+if {[catch {exec openroad -no_init -no_splash -exit -threads 4 [file join $project_dir eco held_route.tcl] \
+                > [file join $build_dir logs respin_held_route.log] 2>@1} result]} {
+    fail "held route: $result, see [file join $build_dir logs respin_held_route.log]"
+}
 set route_seconds [expr {[clock seconds] - $route_start}]
+
+# the routed changed nets' wires, encoded into this database
+set channel [open [file join $build_dir respin_routed.txt] w]
+puts $channel [join $routed_nets \n]
+close $channel
+if {[catch {exec python3 $held_py wires $routed_def [file join $build_dir respin_routed.txt] $wires_file} result]} {
+    fail "wires of the routed nets: $result"
+}
+puts $log $result
+set tech [ord::get_db_tech]
+set encoder ""
+set channel [open $wires_file]
+set encoded 0
+foreach line [split [read $channel] \n] {
+    set fields [split [string trim $line]]
+    switch -- [lindex $fields 0] {
+        net {
+            if {$encoder ne ""} {
+                $encoder end
+            }
+            set net [net [lindex $fields 1]]
+            if {[$net getWire] ne "NULL"} {
+                fail "[$net getName] already has wires"
+            }
+            set encoder [odb::dbWireEncoder]
+            $encoder begin [odb::dbWire_create $net]
+            incr encoded
+        }
+        path {
+            set layer [$tech findLayer [lindex $fields 1]]
+            if {$layer eq "NULL"} {
+                fail "no layer [lindex $fields 1]"
+            }
+            $encoder newPath $layer ROUTED
+        }
+        point {
+            $encoder addPoint {*}[lrange $fields 1 end]
+        }
+        via {
+            set via [$tech findVia [lindex $fields 1]]
+            if {$via ne "NULL"} {
+                $encoder addTechVia $via
+            } else {
+                set via [$block findVia [lindex $fields 1]]
+                if {$via eq "NULL"} {
+                    fail "no via [lindex $fields 1]"
+                }
+                $encoder addVia $via
+            }
+        }
+        rect {
+            $encoder addRect {*}[lrange $fields 1 end]
+        }
+        "" {}
+        default {
+            fail "unread line of $wires_file: $line"
+        }
+    }
+}
+if {$encoder ne ""} {
+    $encoder end
+}
+close $channel
+puts $log "wires encoded: $encoded nets"
 set markers 0
 if {[file exists [file join $report_dir respin_route_drc.rpt]]} {
     set channel [open [file join $report_dir respin_route_drc.rpt]]

@@ -1,0 +1,31 @@
+# Scratch session of the respin's route: it reads a DEF in which every net that keeps its wires is a special
+# net (eco/held_def.py special), so the routers see those wires as fixed shapes and route only the regular
+# nets, the ones that the change touched. Its routed DEF is read back by eco/respin.tcl, which copies only the
+# changed nets' wires into the respin's database.
+source [file join [file dirname [info script]] .. flow lib.tcl]
+set_thread_count 4
+
+set held_def $::env(HELD_DEF)
+set routed_def $::env(HELD_ROUTED_DEF)
+set drc_report $::env(HELD_DRC)
+
+read_physical
+read_def $held_def
+set block [ord::get_db_block]
+
+set regular 0
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        incr regular
+    }
+}
+puts "regular nets to route: $regular"
+
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock M4-$route_top_layer
+set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer 0.25
+global_route -verbose
+
+set route_start [clock seconds]
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+puts "held route: [expr {[clock seconds] - $route_start}] s"
+write_def $routed_def
