@@ -361,6 +361,9 @@ foreach name $regular {
     if {$net eq "NULL"} {
         fail "regular net $name of the held DEF is not in the database"
     }
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
     set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
     if {![dict exists $changed_nets $name]} {
         if {$pins > 1} {
