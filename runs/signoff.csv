@@ -13,3 +13,17 @@ gre,setup_slack_ns,0.037065
 gre,synth_cells,93160
 gre,timed_endpoints,42693
 gre,wire_length_um,452362
+gre_respin,bench_cycles_per_group,576
+gre_respin,cell_area_um2,12824.8
+gre_respin,core_area_um2,43259.6
+gre_respin,die_area_um2,45125.1
+gre_respin,excepted_endpoints,634
+gre_respin,exceptions,12
+gre_respin,hold_slack_ns,0.008763
+gre_respin,max_delays_ns,1.25
+gre_respin,period_ns,1.25
+gre_respin,power_mw,75.8307
+gre_respin,setup_slack_ns,0.037059
+gre_respin,synth_cells,93942
+gre_respin,timed_endpoints,42699
+gre_respin,wire_length_um,452754
