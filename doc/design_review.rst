@@ -27,6 +27,7 @@ test or run that covers the fix; "open" means that it has not run yet.
        mantissa under one shared exponent (Numerics, Coefficient).
      - Bench run ``extreme`` (the pair at 2^14 and 2^9, and the level sweep
        from 2^6 to 2^15) against the model; the model's error-bound sweep.
+       The bench passes in the sign-off of the clean run (signoff-5).
    * - R2
      - Member 1 at +32767 everywhere and member 2 with antenna 0 at +32767
        and the rest at -32767 give c = -0.96875 and v0 = 64,510, which wraps
@@ -34,7 +35,7 @@ test or run that covers the fix; "open" means that it has not run yet.
      - serious
      - Block exponent for each user and normalization with 4 bits of
        headroom (Numerics, Block exponent and normalization).
-     - Bench run ``extreme`` (the overflow pair).
+     - Bench run ``extreme`` (the overflow pair), passing in signoff-5.
    * - R3
      - With synchronous resets only, req_ready stays 1 for an edge after
        rst_n falls and a group is accepted and dropped; a reset spread over
@@ -47,9 +48,9 @@ test or run that covers the fix; "open" means that it has not run yet.
        test-mode reset in every run; the four-state simulation from all-X
        (``tests/xcheck``), which also fails on a copy with a reset removed.
        All pass, on the RTL after the Gray pointer change too. Sign-off
-       crossings passes on the final-1 netlist (run signoff-1) and on the
-       final-3 netlist (run signoff-3), and gate simulation of the final-3
-       netlist passes its 20 runs.
+       crossings passes on the final-1 netlist (run signoff-1), the final-3
+       netlist (run signoff-3) and the netlist of the clean run clean-3
+       (signoff-5), whose gate simulation passes its 20 runs.
    * - R4
      - Saturating raw upper bits needs 4W + 18 gates, over 30 for the W that
        small basis vectors need, and the spares would sit 45 to 68 um from a
@@ -62,11 +63,13 @@ test or run that covers the fix; "open" means that it has not run yet.
        quantizer register (run stitch-1), and still there on the final-1
        database: ``flow/check_spares.tcl`` finds all 20 AO22 within 5.3 um
        and the 8 NOR2 or inverters within 4.9 um of the coefficient flops.
-       On the signed-off final-3 database it finds 21 AO22 within 9.57 um
-       and 8 NOR2 or inverters within 5.18 um of their center.
+       On the database of the clean run clean-3 it finds 21 AO22 within
+       9.57 um and 8 NOR2 or inverters within 5.18 um of their center.
        The kept nets survive synthesis and placement, where the placement
-       stage keeps each name on its logical driver. Trial run of the change
-       1 script on the routed base (open).
+       stage keeps each name on its logical driver. The respin stage
+       (respin-3) wires change 1 from 18 of these AO22 and leaves 743.9 ps
+       of setup slack at SS on the broadcast stage; the respin's bench runs
+       ``saturate`` and ``extreme`` pass (signoff-r2).
    * - R5
      - A sticky bit from the bare range flag reads 1 after reset, because the
        reciprocal's input is 0, and bit 63 driven straight to the port
@@ -76,21 +79,25 @@ test or run that covers the fix; "open" means that it has not run yet.
        flop loaded with the result register; spare flops beside it.
      - Spare flops beside the result register: 5 within 2.5 um of its
        center on the final-1 database and within 3.02 um on the final-3
-       database (``flow/check_spares.tcl``); respin bench runs (open).
+       database and on clean-3's (``flow/check_spares.tcl``). respin-3
+       builds the change from two of these flops and five gates, and the
+       bit-63 checks of every respin bench run pass, with ``low_energy``
+       covering resets and backpressure (signoff-r2).
    * - R6
      - Three lanes take 792 cycles a group; five need 13 macros and leave 7
        loop cycles; six leave 5 loop cycles against the 6 needed.
      - moderate
      - LANES fixed at 4; elaboration stops on any other value.
      - ``tests/elab/lanes.sh`` (LANES = 3, 5 and 6 stop elaboration);
-       ``FIGURE cycles_per_group`` of run ``workload`` gives 576.
+       ``FIGURE cycles_per_group`` of run ``workload`` gives 576, in
+       signoff-5 as well.
    * - R7
      - Two contexts loaded together finish 16 cycles apart, so single result
        intervals alternate between 16 and 1136 cycles.
      - moderate
      - Throughput is the mean (t[n+2m] - t[n]) / 2m with m of at least 4; a
        second run starts the contexts at other offsets.
-     - Bench runs ``workload`` and ``offset``, both 576.
+     - Bench runs ``workload`` and ``offset``, both 576 (signoff-5).
    * - R8
      - 756 spares are 1.5% of 50,000 cells, but hold buffers and the tree
        bring the count above 55,000, which leaves 1.36%.
@@ -102,7 +109,7 @@ test or run that covers the fix; "open" means that it has not run yet.
        failing on the broken copies of ``tests/cases/spares_bad.tcl``) counts
        1,955 of 96,331 cells (2.03%) and puts every cell within 18.58 um of
        a full group; on the signed-off final-3 database, 1,941 of 96,238
-       (2.02%), every cell within 19.93 um.
+       (2.02%), every cell within 19.93 um, and the same on clean-3.
    * - S1
      - At the top of the shifter's range a coefficient of +600 + 5j wraps to
        -424 in I; saturating by bit 9 then gives -512, and one shared flag
@@ -110,8 +117,10 @@ test or run that covers the fix; "open" means that it has not run yet.
      - serious
      - Bit 9 keeps the true sign and only bits 8 to 0 wrap; one range flag
        for each component, ORed for the result word.
-     - Model self-test of that case with and without change 1; bench run
-       ``extreme`` (groups with the flag set).
+     - Model self-test of that case and its mirror images with and without
+       change 1; bench run ``extreme`` (groups with the flag set, signoff-5);
+       respin bench run ``saturate`` with I, Q and both components
+       saturated in every sign (signoff-r2).
    * - S2
      - Quads 15 to 1 written near 16,000 and then quad 0 near 100 leave an
        exponent of 8 from quad 0 alone, and the first pass overflows.
@@ -121,7 +130,7 @@ test or run that covers the fix; "open" means that it has not run yet.
        descending case; beats of a user held during its members' first
        passes, and the exponent kept with the member.
      - Bench run ``ingest`` (the descending load and rewrites of users in
-       flight); model self-test of the exponent rules.
+       flight, signoff-5); model self-test of the exponent rules.
    * - S3
      - A core-only reset closes ing_ready asynchronously to clk_ing, inside
        the setup window of the running estimator.
@@ -129,19 +138,21 @@ test or run that covers the fix; "open" means that it has not run yet.
      - ing_ready comes from a clk_ing register, closed through the clk_ing
        copy of rst_n; the write side resets after the port has closed.
      - Bench check that ing_ready changes only at clk_ing edges, in runs
-       ``reset_core`` and ``reset_both``.
+       ``reset_core`` and ``reset_both`` (signoff-5).
    * - S4
      - The ports open at the synchronizer's release, one edge before the
        registered reset lets the logic go, so the first word is lost.
      - serious
      - Ready and valid are gated by the registered reset as well.
-     - Bench check of an access in the first ready cycle after each reset.
+     - Bench check of an access in the first ready cycle after each reset
+       (signoff-5).
    * - S5
      - Residual SRAMs turned by 90 degrees have gates across those of the
        rest of the die, which a FinFET process cannot make.
      - serious
      - Only R0, MY, MX and R180; residual SRAMs upright and staggered.
-     - Floorplan check on the placed database.
+     - Floorplan check on the placed database, and on clean-3's final
+       database.
    * - S6
      - A sequencer that sends only the energies it needs to the reciprocal
        gives no strobe for a group's last member, so change 2 can't see its
@@ -150,5 +161,6 @@ test or run that covers the fix; "open" means that it has not run yet.
      - Every member's energy is strobed into the reciprocal unit, the last
        one included.
      - A probe of the base RTL counted one reciprocal strobe per member in
-       runs workload (192) and mixed (266); respin bench run with a
-       low-energy last member (open).
+       runs workload (192) and mixed (266). The respin bench run
+       ``low_energy`` has low-energy members first, in the middle and
+       last, and ``mixed`` and ``ingest`` have one last (signoff-r2).

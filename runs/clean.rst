@@ -79,3 +79,87 @@ views.
 Not run in clean-1: the respin, whose stages were run on the same final
 database in respin-1 (runs/respin.rst), and the views of TT and of shift
 mode, which the views stage of a later commit (3dd8835) writes.
+
+Clean run clean-2
+=================
+
+``make -j4 signoff`` at commit c9a3ab1, in a fresh clone with ``build``
+linked to an empty folder, from 18:50. Its base stages repeated clean-1's
+figures: 93,160 cells at synthesis, ``GPL-1001`` at iteration 387, detailed
+route in 1,417 s with 0 markers, 96,238 cells after the ECO stage, setup
++37.06 ps on clk at SS on the flow's extraction. It was stopped in its
+respin stage, after the base's final stage, once the route that holds
+every other wire (runs/respin.rst) had been tried on its final database:
+that route came in with commits 7fde1d8 and 8ce4c26, and clean-3 runs
+it. clean-2
+signs nothing off; its databases served the probes of respin-2.
+
+Clean run clean-3
+=================
+
+``make -j4 signoff`` at commit 8ce4c26, in a fresh clone with ``build``
+linked to an empty folder, from 19:42:40. It is the first ``make signoff``
+that builds both revisions from nothing: the base from synthesis to GDS,
+the respin on the base's final database, both revisions' views, every
+project check and both sign-offs. The machine ran CI beside it for 15
+minutes. Stage by stage, with each stage's pinned thread count:
+
+==============  =======  ========  ===========================================
+Stage           Threads  Minutes   Tool lines
+==============  =======  ========  ===========================================
+synthesis       4        4         93,160 cells (sign-off ``size``)
+floorplan, grid 4        2         die 267.408 x 168.750 um
+scan swap       4        1
+placement       4        10        ``GPL-1001`` finished at iteration 387;
+                                   88,156 cells, 47.4%
+spares, stitch  4        1         1,941 spares; 8 chains
+clock tree      8        5         95,696 cells after the tree and repair
+global route    8        5         overflow 0; 95,908 cells after repair
+detailed route  12       26        detailed route 1504 s, 0 router markers,
+                                   0 unrouted nets
+ECO             8 and 12 29        30 split and 300 hold buffers, 94,915
+                                   wires destroyed; detailed route 1405 s,
+                                   0 markers, 0 unrouted nets
+final           8        3         fill, GDS; clk +37.06 ps, hold +8.75 ps
+                                   at FF (flow extraction)
+respin          4        11        18 + 7 spare cells, 77 changed nets, 76
+                                   routed in 252 s, 0 markers
+respin names,   4 and 8  3         res_data[63]'s old tie net renamed; fill,
+final                              GDS
+views           4        8 each    both revisions
+checks          2 to 4   37        every project check passes (below)
+sign-off gre    8 cores  23        SIGNOFF PASS gre: 28 passed (signoff-5)
+sign-off        8 cores  27        SIGNOFF FAIL gre_respin: 27 passed;
+gre_respin                         failed: routing, drc (signoff-r2)
+==============  =======  ========  ===========================================
+
+Against clean-2 and respin-2
+----------------------------
+
+The databases of synthesis, floorplan, grid, scan swap, placement,
+spares, stitch, global route, detailed route and ECO, and the final
+database, DEF and netlist, are equal byte for byte to clean-2's; the clock
+tree stage's database differs in its bytes, as it did between clean-1 and
+final-3, while the global route that reads it does not. The respin's DEF
+after its route equals respin-2's byte for byte. clean-1's files were not
+kept, so clean-3 was compared with clean-2 only; its figures equal
+clean-1's.
+
+The make ended at 22:54:24, 3 h 12 min after it started, with exit status
+2, since the respin's sign-off failed. The views took 8 minutes for each
+revision and ran beside other stages.
+
+The project checks, all passed: spares 1,941 of 96,238 (2.02%), every cell
+within 19.93 um of a full group, the quantizer and result clusters in
+place; SLVT 27 cells (0.03%); the floorplan check on the final databases of
+both revisions; the broken-copy cases; the scan shift through every chain
+of the base (130 bits over 1,297 cycles) and of the respin, and 8 wrong bits
+with a flop bypassed; and for the respin::
+
+    PASS respin: 25 spare cells rewired, no base cell changed, every untouched net keeps its wires
+    PASS xor: 36 layers compared, 11 metal or via layers changed, no other layer differs
+
+with each broken copy failing for its own reason (moved, resized, removed,
+tied and output copies; a gate shape added to the GDS).
+
+The sign-offs are in runs/signoff.rst.

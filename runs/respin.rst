@@ -44,8 +44,8 @@ The spare flops keep their clock (the ungated leaf of clk) and their scan
 connections. No base cell is added, removed, moved or resized, and the fill
 is untouched (``eco/check_respin.py``).
 
-Route
------
+Route of respin-1
+-----------------
 
 The wires of the 77 changed nets (the 23 new ones, the coefficient and
 range-flag nets, the tie nets that lost inputs and the nets that gained
@@ -55,9 +55,61 @@ guides, and the detailed router ran on the whole block. It took 3,513 s on
 markers. It also rerouted one untouched net, ``g_lane[1].u_lane/_01323_``,
 beside the quantizer clusters, where the new wiring needed its tracks (15
 of its 64 segments and vias differ). ``eco/check_respin.py`` fails on that
-net, so the respin's wires are not yet held to the changed nets. Holding
-the other wires, by making them special nets in a scratch session read from
-the DEF and splicing the routed changed nets back, has not been tried.
+net. The route of respin-2, below, holds every other wire.
+
+Route holding every other wire (respin-2)
+-----------------------------------------
+
+Since 7fde1d8 the route runs in a scratch session. ``eco/respin.tcl``
+destroys the changed nets' wires as before and writes the edited database
+as DEF; ``eco/held_def.py special`` moves every net that still has wires
+into the DEF's special nets, each segment written with its layer's width
+(or its non-default rule's) and its end extensions, each via at its point
+and each patch as a rectangle; ``eco/held_route.tcl`` reads that DEF and
+runs the global and detailed routers, which route only the regular nets and
+cannot move a special net's shapes; ``eco/held_def.py wires`` takes the
+routed changed nets from the scratch DEF, and ``eco/respin.tcl`` encodes
+those wires into the respin's database. No other net's wires are written,
+so an untouched net cannot change.
+
+Three probes on clean-2's databases (runs/clean.rst) came first, none of
+them part of ``make``:
+
+- The special wiring matches the wires: for 3,001 nets drawn at random
+  from clean-2's routed database, every segment and via of the database's
+  wires equals a special shape of the DEF that ``held_def.py`` wrote from
+  it, and the DEF holds 5,046 more shapes, the wires' patches, which the
+  database's path iterator does not list.
+- Three routed nets, ``g_lane[1].u_lane/_01323_`` among them, stripped of
+  their wires in that DEF, routed in 35 s on 4 threads with 0 violations,
+  and the encoding of their wires into the database wrote them back to
+  DEF exactly as the scratch session had.
+- ``eco/respin.tcl`` at 8ce4c26 on clean-2's final database (respin-2):
+
+::
+
+    change1: 18 cells: AO22x1 18
+    change2: 7 cells: NAND2x1 1 AOI21x1 2 AND2x2 1 INVx1 1 SDFHx1 2
+    changed nets: 77, wires destroyed: 54
+    held 95499 routed nets as special nets; 90 nets stay regular
+    nets routed: 76
+    wires encoded: 76 nets
+    detailed route: 228 s, 0 markers, 0 unrouted nets
+
+and ``eco/check_respin.py`` on its DEF against the base's::
+
+    rewired pins 197, changed nets 77, new nets 23, untouched nets with other wires 0
+    PASS respin: 25 spare cells rewired, no base cell changed, every untouched net keeps its wires
+
+Of the 77 changed nets, 76 have two pins or more and were routed; the
+base's tie net that loses the port ``res_data[63]`` keeps one pin. The
+route took 228 s against respin-1's 3,513 s; respin-1's router had worked
+on the whole block's regular nets, the scratch session's on 76. Setup at SS on the
+flow's extraction stayed +37.06 ps on clk and +820.07 ps on clk_ing, and
+hold at FF +8.76 ps.
+
+Names
+-----
 
 In the first GDS, the port ``res_data[63]`` moved to the new inverter's
 net, and the base's tie net kept the port's name. The netlist written from
@@ -68,51 +120,63 @@ it named both ``res_data[63]``, and sign-off's structure check failed it
 Layer XOR
 ---------
 
-``eco/xor.py`` compares every GDS layer of the respin with the base's. Only
-M1 to M6 and V1 to V5 differ, and every device, contact and
-local-interconnect layer is equal:
+``eco/xor.py`` compares every GDS layer of the respin with the base's. In
+clean-3 (respin-3, the route that holds every other wire) only M1 to M6 and
+V1 to V5 differ, and every device, contact and local-interconnect layer is
+equal::
+
+    PASS xor: 36 layers compared, 11 metal or via layers changed, no other layer differs
 
 =====  =======  ==========
 Layer  Shapes   Area um2
 =====  =======  ==========
-M1        106      0.0203
-V1        356      0.1153
-M2        895      5.0971
-V2       1594      0.5165
-M3       1131     29.5944
-V3        798      0.3447
-M4        438     19.0385
-V4        162      0.0933
-M5         92     27.1944
-V5         27      0.0207
-M6         13      2.6796
+M1         92      0.0175
+V1        322      0.1043
+M2       1191      8.2899
+V2       2199      0.7125
+M3       1583     30.4521
+V3       1069      0.4618
+M4        588     18.6214
+V4        177      0.1020
+M5        121      5.2354
+V5         66      0.0507
+M6         31      3.1929
 =====  =======  ==========
 
 M7 and V6, and well, fin, gate, gate cut, active, the select layers, LIG,
 LISD and V0, show no difference. ``tests/cases/xor_bad.py`` adds one
-gate-layer shape to a copy of the base GDS, and the XOR fails it.
+gate-layer shape to a copy of the base GDS, and the XOR fails it::
+
+    FAIL xor: gate 7/0 differ
+
+respin-1's XOR, with the whole-block route, had also changed only M1 to M6
+and V1 to V5 (M2 895 shapes, V2 1,594, M3 1,131).
 
 Timing
 ------
 
-The same paths before the change (base, flow extraction of final-3) and
-after it (flow extraction of respin-1), setup at SS and hold at FF:
+The same paths before the change (the base's final database, flow
+extraction) and after it (respin-3 in clean-3, flow extraction of the
+respin's route), setup at SS and hold at FF:
 
-=======================================================  ==========  ==========
+=======================================================  ==========  ================
 Path                                                     Before ps   After ps
-=======================================================  ==========  ==========
-quantizer register to lane coefficient registers, setup      +877.1      +757.9
-through ``recip_clamp``, setup                               +766.8      +713.0
-through ``res_load``, setup                                  +127.1       +75.4
-sticky flop D, setup / hold                                  unused  +713.0 / +33.8
-bit 63 flop D, setup / hold                                  unused  +75.4 / +39.0
-``res_data[63]``, setup / hold                               tied 0  +438.7 / +67.7
-whole block, setup (all corners) / hold                  +17.04 / +8.75  +17.01 / +8.74
-=======================================================  ==========  ==========
+=======================================================  ==========  ================
+quantizer register to lane coefficient registers, setup      +877.1      +743.9
+through ``recip_clamp``, setup                               +766.8      +704.2
+through ``recip_in_valid``, setup                            +807.9      +776.3
+through ``res_load``, setup                                  +127.1       +68.1
+through ``core_rst``, setup                                  +144.3      +137.7
+sticky flop D, setup / hold                                  unused  +704.2 / +34.3
+bit 63 flop D, setup / hold                                  unused  +68.1 / +39.8
+``res_data[63]``, setup / hold                               tied 0  +429.8 / +71.8
+=======================================================  ==========  ================
 
-The broadcast stage keeps 757.9 ps for change 1 against the 300 ps that the
-plan asks for. The tightest new path is bit 63's, where ``res_load``
-arrives late, with 75.4 ps to spare.
+The broadcast stage keeps 743.9 ps for change 1 against the 300 ps that the
+plan asks for (respin-1 had kept 757.9 ps). The tightest new path is bit
+63's, where ``res_load`` arrives late, with 68.1 ps to spare. The whole
+block's worst setup slack on the flow's extraction stays +37.06 ps on clk,
+and its hold at FF +8.76 ps; sign-off's figures are in the next section.
 
 Sign-off signoff-r1
 -------------------
@@ -124,3 +188,44 @@ patched RTL, frozen (7 of 7 items against the base's final database),
 gatesim (24 of 24), slack (39 of 39), clocks, electrical, IR, LVS and the
 function checks on the patched bench. DRC, routing and goals had not
 reported, so signoff-r1 has no verdict and signs nothing off.
+
+Sign-off signoff-r2 (clean-3)
+-----------------------------
+
+``signoff run signoff/gre_respin.toml --record -j 8`` inside clean-3 at
+8ce4c26::
+
+    SIGNOFF FAIL gre_respin (not signed off): 27 passed; failed: routing, drc; not applicable: antenna, rebuilt, levels, faults, record
+
+Everything but the layout rules passes: ``frozen`` 7 of 7 items with 0
+changes against the base's final database, ``equiv`` 6 of 6 and ``rtl`` 7
+of 7 against the patched RTL, ``gatesim`` 24 of 24, ``bench`` 16 of 16,
+coverage 100%, mutants 30 of 30 and 18 of 20 in control logic, setup
++37.1 ps at SS and hold +8.76 ps at FF in both modes, ``clocks``,
+``electrical``, ``ir``, ``lvs``. The failures::
+
+    fail rules/Corner_Spacing/M2: 3 ... coef_i[1] and u_reduce/_05365_ at 148.416 81.099 um, u_seq/_0367_ and u_seq/res_load at 263.261 63.009 um, ...
+    fail rules/Corner_Spacing/M3: 31 ... clknet_leaf_20_g_lane[3].u_lane/pipe_clk and respin_coef_lane_q_8 at 140.751 56.190 um, ...
+    fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (148.42, 81.10)
+    fail rule/M3.S.6: 9 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (148.56, 108.91), ...
+
+Each of the 34 routing misses names one of the 76 routed changed nets and
+one held net. The wires at (148.42, 81.10) show the pattern: the held net
+``u_reduce/_05365_`` ends its M3 wire and its V2 via at y = 81.095 um, and
+the new M3 wire of ``coef_i[1]`` starts 13 nm above that, on the next
+track, 18 nm to the side. The router kept its 18 nm spacing from the held
+wire, which it read as a special net's shape, but did not apply the 20 nm
+corner-to-corner rule to it, as it does between two of its own wires: the
+base, routed as one, has none of these misses.
+
+Trial respin-4
+--------------
+
+A trial on clean-3's final database grew every held shape by 2 nm on each
+side (an option of ``eco/held_def.py`` in the working copy, not committed),
+so that the 18 nm the router keeps would leave 20 nm. The router met 1,784
+violations in its first pass and still 269 in its fifth (metal spacing,
+shorts and end-of-line keep-outs at pins, where the grown shapes closed the
+neighbouring tracks), and the trial was stopped. The next attempt is a
+keep-out only at the ends of held wires on M2 and M3 beside the changed
+nets' routes; until then the misses stand in ``signoff/pending``.

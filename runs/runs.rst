@@ -283,8 +283,86 @@ estimate.
      - 96,238
      -
 
+   * - clean-2
+     - c9a3ab1
+     - ``make -j4 signoff`` from an empty build folder, stopped in the
+       respin stage after the base's final stage
+     - +37.06 / +820 (flow extraction)
+     - 0
+     - +8.75 at FF
+     - 0
+     - 0 router markers
+     - 96,238
+     - 13,026
+   * - respin-2
+     - 8ce4c26
+     - respin with the held route on clean-2's final database: 76 nets
+       routed in 228 s, every other net held
+     - +743.9 on the broadcast stage; +37.06 on clk
+     - 0
+     - +8.76 at FF
+     - 0
+     - 0 markers; 0 untouched nets changed
+     - 96,238
+     - 13,026
+   * - clean-3
+     - 8ce4c26
+     - ``make -j4 signoff`` from an empty build folder, both revisions:
+       base detailed route 1,504 s, ECO 1,405 s, all 0 markers
+     - +37.06 / +820 (flow extraction)
+     - 0
+     - +8.75 at FF
+     - 0
+     - 0 router markers
+     - 96,238
+     - 13,026
+   * - respin-3
+     - 8ce4c26
+     - respin inside clean-3: 18 + 7 spare cells, 76 nets routed in 252 s
+     - +743.9 on the broadcast stage; +37.06 on clk
+     - 0
+     - +8.76 at FF
+     - 0
+     - 0 markers; 0 untouched nets changed
+     - 96,238
+     - 13,026
+   * - signoff-5
+     - clean-3 at 8ce4c26
+     - the sign-off of gre inside ``make signoff``, 8 cores: SIGNOFF PASS,
+       28 passed, die-area goal judged
+     - +37.1 (SS, sign-off extraction); shift mode +0.93 ns
+     - 0
+     - +12.4 at SS, +11.4 at TT, +8.75 at FF
+     - 0
+     - DRC passes, LVS passes
+     - 96,238
+     - 12,825 (sign-off placement figure)
+   * - release-1
+     - clean-3 at 8ce4c26
+     - ``signoff run signoff/gre.toml --release``, 6 cores, 1,597 s:
+       SIGNOFF PASS, 29 passed, ``record`` within 2% of runs/signoff.csv
+     - +37.1
+     - 0
+     - +8.75 at FF
+     - 0
+     - DRC passes, LVS passes
+     - 96,238
+     - 12,825
+   * - signoff-r2
+     - clean-3 at 8ce4c26
+     - the sign-off of gre_respin inside ``make signoff``, 8 cores: SIGNOFF
+       FAIL, 27 passed; routing and drc fail on 34 corner-to-corner misses
+     - +37.1 (SS, sign-off extraction); shift mode +0.93 ns
+     - 0
+     - +12.4 at SS, +11.4 at TT, +8.76 at FF
+     - 0
+     - DRC fails: M2.S.6 1, M3.S.6 9; routing: Corner_Spacing 34
+     - 96,238
+     - 12,825 (sign-off placement figure)
+
 Records: place (place-1 and place-2), rtl_freeze, cts_route (cts-2, grt-2,
 route-1, final-1, and the clock spread by branch), signoff (signoff-1,
 route-2, eco-1, the sign-off of final-2, eco-2, the sign-off of final-3,
-and the flow's +17.0 ps report), clean (clean-1 and signoff-4), respin
-(respin-1).
+the flow's +17.0 ps report, and signoff-5, signoff-r2 and the release
+runs), clean (clean-1, signoff-4, clean-2 and clean-3), respin (respin-1,
+signoff-r1, respin-2 and respin-3).

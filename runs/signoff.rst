@@ -277,3 +277,73 @@ exists only because the flow leaves ``scan_en`` free, so that shift paths
 get hold repair. In sign-off's func mode ``scan_en`` is held at 0 and the
 path is not active; in shift mode it is timed by the ``slack`` check at the
 10 ns shift clock, where the worst shift setup slack is +0.93 ns.
+
+Sign-offs of clean-3 (8ce4c26)
+------------------------------
+
+Both ran inside ``make signoff`` of clean-3, 8 cores each, one after the
+other; ``make signoff`` rebuilds the full reports under
+``build/signoff/gre`` and ``build/signoff/gre_respin``. Each check with its
+items, as the tool printed it:
+
+=============  ==========================  ==========================
+Check          gre (signoff-5)             gre_respin (signoff-r2)
+=============  ==========================  ==========================
+lock           PASS 2 of 2                 PASS 1 of 1
+size           PASS 2 of 2                 PASS 2 of 2
+structure      PASS 7 of 7                 PASS 7 of 7
+design         PASS 14 of 14               PASS 14 of 14
+bench          PASS 14 of 14               PASS 16 of 16
+coverage       PASS 3 of 3                 PASS 3 of 3
+mutants        PASS 2 of 2                 PASS 2 of 2
+crossings      PASS 7 of 7                 PASS 7 of 7
+equiv          PASS 6 of 6                 PASS 6 of 6
+rtl            PASS 7 of 7                 PASS 7 of 7
+gatesim        PASS 20 of 20               PASS 24 of 24
+frozen         N/A, nothing frozen         PASS 7 of 7
+placement      PASS 4 of 4                 PASS 4 of 4
+macros         PASS 11 of 11               PASS 11 of 11
+grid           PASS 7 of 7                 PASS 7 of 7
+lvs            PASS 7 of 7                 PASS 7 of 7
+drc            PASS 3 of 3                 FAIL 3 of 5 (M2.S.6, M3.S.6)
+routing        PASS 6 of 6                 FAIL 5 of 7 (Corner_Spacing)
+antenna        N/A, no antenna rules       N/A, no antenna rules
+power          PASS 4 of 4                 PASS 4 of 4
+ir             PASS 2 of 2                 PASS 2 of 2
+parasitics     PASS 3 of 3                 PASS 3 of 3
+electrical     PASS 13 of 13               PASS 13 of 13
+slack          PASS 39 of 39               PASS 39 of 39
+corners        PASS 11 of 11               PASS 11 of 11
+clocks         PASS 16 of 16               PASS 16 of 16
+exceptions     PASS 3 of 3                 PASS 3 of 3
+constrained    PASS 19 of 19               PASS 19 of 19
+sdc            PASS 23 of 23               PASS 23 of 23
+goals          PASS 3 of 3                 PASS 3 of 3
+rebuilt        N/A                         N/A
+levels         N/A                         N/A
+faults         N/A                         N/A
+record         N/A, written (--record)     N/A, written (--record)
+verdict        SIGNOFF PASS, 28 passed     SIGNOFF FAIL, 27 passed
+=============  ==========================  ==========================
+
+Figures of signoff-5 (gre): setup +37.1 ps at SS (``u_reduce/prod_i[24]``),
+shift +0.93 ns; hold +12.4 ps at SS, +11.4 ps at TT, +8.75 ps at FF; port
+registers within 41.4 ps of their mean; clock pin slew 37.8 ps at TT; IR
+drop 0.76% (estimate: typical-only fakeram views); power 75.8 mW; 452,362
+um of wire; die 45,125.1 um2 against the goal of 45,124 to 45,126.
+Figures of signoff-r2 (gre_respin): setup +37.1 ps at SS, shift +0.93 ns;
+hold +12.4 ps at SS, +11.4 ps at TT, +8.76 ps at FF; power 75.8 mW; 452,754
+um of wire; the misses are in runs/respin.rst.
+
+Release run release-1
+---------------------
+
+``signoff run signoff/gre.toml --release -j 6`` on clean-3's build, from a
+checkout of 8ce4c26, in 1,597 s::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS gre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` compares the run's figures with runs/signoff.csv, which held
+signoff-3's figures for gre; every figure was within its 2%. The respin has
+no release run, since it is not signed off.
