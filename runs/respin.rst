@@ -229,3 +229,14 @@ shorts and end-of-line keep-outs at pins, where the grown shapes closed the
 neighbouring tracks), and the trial was stopped. The next attempt is a
 keep-out only at the ends of held wires on M2 and M3 beside the changed
 nets' routes; until then the misses stand in ``signoff/pending``.
+
+Trial respin-5 and signoff-r3
+-----------------------------
+
+A second trial (working copy, not committed) put a 20 nm square off each
+convex corner of every held M2 and M3 shape. The router started with 2,505
+violations and still had 136 to 265 after twenty passes; it was stopped at
+its 25-minute limit. With the misses listed in ``signoff/pending``, the
+respin's sign-off at f35d07d on clean-3's build (signoff-r3) ends::
+
+    SIGNOFF OPEN gre_respin (not signed off): 28 passed; open: routing, drc; not applicable: antenna, rebuilt, levels, faults

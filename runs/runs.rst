@@ -359,6 +359,17 @@ estimate.
      - DRC fails: M2.S.6 1, M3.S.6 9; routing: Corner_Spacing 34
      - 96,238
      - 12,825 (sign-off placement figure)
+   * - signoff-r3
+     - clean-3's build at f35d07d
+     - ``signoff run signoff/gre_respin.toml -j 8`` with the pending rows:
+       SIGNOFF OPEN, 28 passed (``record`` 16 of 16), open: routing, drc
+     - +37.1
+     - 0
+     - +8.76 at FF
+     - 0
+     - the 34 corner-to-corner misses, listed as pending
+     - 96,238
+     - 12,825
 
 Records: place (place-1 and place-2), rtl_freeze, cts_route (cts-2, grt-2,
 route-1, final-1, and the clock spread by branch), signoff (signoff-1,
