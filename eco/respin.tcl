@@ -380,76 +380,213 @@ puts $log "nets routed: [llength $routed_nets]"
 set ::env(HELD_DEF) $held_def
 set ::env(HELD_ROUTED_DEF) $routed_def
 set ::env(HELD_DRC) [file join $report_dir respin_route_drc.rpt]
-set route_start [clock seconds]
-if {[catch {exec openroad -no_init -no_splash -exit -threads 4 [file join $project_dir eco held_route.tcl] \
-                > [file join $build_dir logs respin_held_route.log] 2>@1} result]} {
-    fail "held route: $result, see [file join $build_dir logs respin_held_route.log]"
-}
-set route_seconds [expr {[clock seconds] - $route_start}]
-
-# the routed changed nets' wires, encoded into this database
+set keepout_file [file join $build_dir respin_keepouts.txt]
+set ::env(HELD_KEEPOUTS) $keepout_file
+file delete -force $keepout_file
 set channel [open [file join $build_dir respin_routed.txt] w]
 puts $channel [join $routed_nets \n]
 close $channel
-if {[catch {exec python3 $held_py wires $routed_def [file join $build_dir respin_routed.txt] $wires_file} result]} {
-    fail "wires of the routed nets: $result"
-}
-puts $log $result
 set tech [ord::get_db_tech]
-set encoder ""
-set channel [open $wires_file]
-set encoded 0
-foreach line [split [read $channel] \n] {
-    set fields [split [string trim $line]]
-    switch -- [lindex $fields 0] {
-        net {
-            if {$encoder ne ""} {
-                $encoder end
-            }
-            set net [net [lindex $fields 1]]
-            if {[$net getWire] ne "NULL"} {
-                fail "[$net getName] already has wires"
-            }
-            set encoder [odb::dbWireEncoder]
-            $encoder begin [odb::dbWire_create $net]
-            incr encoded
-        }
-        path {
-            set layer [$tech findLayer [lindex $fields 1]]
-            if {$layer eq "NULL"} {
-                fail "no layer [lindex $fields 1]"
-            }
-            $encoder newPath $layer ROUTED
-        }
-        point {
-            $encoder addPoint {*}[lrange $fields 1 end]
-        }
-        via {
-            set via [$tech findVia [lindex $fields 1]]
-            if {$via ne "NULL"} {
-                $encoder addTechVia $via
-            } else {
-                set via [$block findVia [lindex $fields 1]]
-                if {$via eq "NULL"} {
-                    fail "no via [lindex $fields 1]"
+
+# The routed changed nets' wires, encoded into this database. Returns the box around them in database units.
+proc encode_wires {wires_file} {
+    set encoder ""
+    set box {}
+    set channel [open $wires_file]
+    set encoded 0
+    foreach line [split [read $channel] \n] {
+        set fields [split [string trim $line]]
+        switch -- [lindex $fields 0] {
+            net {
+                if {$encoder ne ""} {
+                    $encoder end
                 }
-                $encoder addVia $via
+                set net [net [lindex $fields 1]]
+                if {[$net getWire] ne "NULL"} {
+                    fail "[$net getName] already has wires"
+                }
+                set encoder [odb::dbWireEncoder]
+                $encoder begin [odb::dbWire_create $net]
+                incr encoded
+            }
+            path {
+                set layer [$::tech findLayer [lindex $fields 1]]
+                if {$layer eq "NULL"} {
+                    fail "no layer [lindex $fields 1]"
+                }
+                $encoder newPath $layer ROUTED
+            }
+            point {
+                $encoder addPoint {*}[lrange $fields 1 end]
+                lassign [lrange $fields 1 2] x y
+                if {$box eq {}} {
+                    set box [list $x $y $x $y]
+                }
+                lassign $box x1 y1 x2 y2
+                set box [list [expr {min($x1, $x)}] [expr {min($y1, $y)}] [expr {max($x2, $x)}] [expr {max($y2, $y)}]]
+            }
+            via {
+                set via [$::tech findVia [lindex $fields 1]]
+                if {$via ne "NULL"} {
+                    $encoder addTechVia $via
+                } else {
+                    set via [$::block findVia [lindex $fields 1]]
+                    if {$via eq "NULL"} {
+                        fail "no via [lindex $fields 1]"
+                    }
+                    $encoder addVia $via
+                }
+            }
+            rect {
+                $encoder addRect {*}[lrange $fields 1 end]
+            }
+            "" {}
+            default {
+                fail "unread line of $wires_file: $line"
             }
         }
-        rect {
-            $encoder addRect {*}[lrange $fields 1 end]
+    }
+    if {$encoder ne ""} {
+        $encoder end
+    }
+    close $channel
+    puts $::log "wires encoded: $encoded nets"
+    return $box
+}
+
+# The markers of the router's checker, each as {type layer x1 y1 x2 y2 sources} in microns. A line that is not
+# read fails the stage.
+proc read_markers {file} {
+    set markers {}
+    set channel [open $file]
+    set marker {}
+    foreach line [split [read $channel] \n] {
+        set line [string trim $line]
+        if {$line eq ""} {
+            continue
         }
-        "" {}
-        default {
-            fail "unread line of $wires_file: $line"
+        if {[regexp {^violation type: (.*)$} $line -> type]} {
+            set marker [dict create type [string trim $type] sources {}]
+        } elseif {[regexp {^srcs: (.*)$} $line -> sources]} {
+            dict set marker sources $sources
+        } elseif {[regexp {^bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\) on Layer (\S+)$} \
+                       $line -> x1 y1 x2 y2 layer]} {
+            if {$marker eq {}} {
+                fail "marker box without a type in $file: $line"
+            }
+            lappend markers [list [dict get $marker type] $layer $x1 $y1 $x2 $y2 [dict get $marker sources]]
+            set marker {}
+        } elseif {![regexp {^(congestion information|comment):} $line]} {
+            fail "unread line of $file: $line"
+        }
+    }
+    close $channel
+    return $markers
+}
+
+# Rounds of the route. The router keeps its spacing from the held wires but does not apply the corner-to-corner
+# rule to them, so after each round its checker runs on the database with the new wires, and a keep-out goes
+# where a new corner came too near a held one; the changed nets are then routed again from the same DEF.
+set rounds_allowed 6
+set keepouts {}
+set route_seconds 0
+set routed_set [dict create]
+foreach name $routed_nets {
+    dict set routed_set [[net $name] getName] 1
+}
+for {set round 1} {1} {incr round} {
+    set channel [open $keepout_file w]
+    foreach keepout $keepouts {
+        puts $channel $keepout
+    }
+    close $channel
+    file delete -force $::env(HELD_DRC) $routed_def
+    set route_start [clock seconds]
+    if {[catch {exec openroad -no_init -no_splash -exit -threads 4 [file join $project_dir eco held_route.tcl] \
+                    > [file join $build_dir logs respin_held_route_$round.log] 2>@1} result]} {
+        fail "held route, round $round: $result, see [file join $build_dir logs respin_held_route_$round.log]"
+    }
+    incr route_seconds [expr {[clock seconds] - $route_start}]
+    if {[catch {exec python3 $held_py wires $routed_def [file join $build_dir respin_routed.txt] $wires_file} result]} {
+        fail "wires of the routed nets: $result"
+    }
+    puts $log $result
+    set box [encode_wires $wires_file]
+    if {$box eq {}} {
+        fail "round $round routed no wire"
+    }
+    lassign $box x1 y1 x2 y2
+    set margin [expr {2 * $dbu}]
+    set box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+
+    set candidate [file join $build_dir respin_candidate.odb]
+    set check_report [file join $report_dir respin_check_$round.rpt]
+    file delete -force $check_report
+    write_db $candidate
+    set ::env(CHECK_DB) $candidate
+    set ::env(CHECK_BOX) $box
+    set ::env(CHECK_OUT) $check_report
+    if {[catch {exec openroad -no_init -no_splash -exit -threads 4 [file join $project_dir eco held_check.tcl] \
+                    > [file join $build_dir logs respin_check_$round.log] 2>@1} result]} {
+        fail "check, round $round: $result, see [file join $build_dir logs respin_check_$round.log]"
+    }
+    file delete -force $candidate
+
+    # markers that name a changed net; those of held nets alone are the base's and stay as they are
+    set corner {}
+    set other {}
+    foreach marker [read_markers $check_report] {
+        lassign $marker type layer mx1 my1 mx2 my2 sources
+        set ours 0
+        foreach source [split $sources " "] {
+            if {[regexp {^net:(.*)$} $source -> name] && [dict exists $routed_set $name]} {
+                set ours 1
+            }
+        }
+        if {!$ours} {
+            continue
+        }
+        if {$type eq "Corner Spacing" && $layer ni {M1}} {
+            lappend corner $marker
+        } else {
+            lappend other $marker
+        }
+    }
+    puts $log "route round $round: [llength $keepouts] keep-outs, [llength $corner] corner-spacing markers and\
+        [llength $other] other markers on changed nets"
+    foreach marker [concat $corner $other] {
+        puts $log "  $marker"
+    }
+    flush $log
+    if {[llength $corner] == 0 || $round == $rounds_allowed} {
+        break
+    }
+    # the keep-out covers the marker's box, between the two corners, rounded outward to whole nanometres
+    set step [expr {$dbu / 1000}]
+    foreach marker $corner {
+        lassign $marker type layer mx1 my1 mx2 my2
+        set kx1 [expr {int(floor($mx1 * $dbu / $step)) * $step}]
+        set ky1 [expr {int(floor($my1 * $dbu / $step)) * $step}]
+        set kx2 [expr {int(ceil($mx2 * $dbu / $step)) * $step}]
+        set ky2 [expr {int(ceil($my2 * $dbu / $step)) * $step}]
+        if {$kx2 <= $kx1} {
+            set kx2 [expr {$kx1 + $step}]
+        }
+        if {$ky2 <= $ky1} {
+            set ky2 [expr {$ky1 + $step}]
+        }
+        set keepout "$layer $kx1 $ky1 $kx2 $ky2"
+        if {$keepout ni $keepouts} {
+            lappend keepouts $keepout
+        }
+    }
+    foreach name $routed_nets {
+        set wire [[net $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
         }
     }
 }
-if {$encoder ne ""} {
-    $encoder end
-}
-close $channel
-puts $log "wires encoded: $encoded nets"
 set markers 0
 if {[file exists [file join $report_dir respin_route_drc.rpt]]} {
     set channel [open [file join $report_dir respin_route_drc.rpt]]
@@ -460,6 +597,8 @@ if {[file exists [file join $report_dir respin_route_drc.rpt]]} {
     }
     close $channel
 }
+puts $log "route rounds: $round, keep-outs: [llength $keepouts], corner-spacing markers left: [llength $corner],\
+    other markers on changed nets: [llength $other]"
 set unrouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
