@@ -54,6 +54,7 @@ set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer 0.25
 global_route -verbose
 
 set route_start [clock seconds]
-detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+# a round whose router is stuck on a keep-out ends after 24 passes, and the next round drops that keep-out
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -droute_end_iter 24 -verbose 1
 puts "held route: [expr {[clock seconds] - $route_start}] s"
 write_def $routed_def

@@ -489,6 +489,8 @@ proc read_markers {file} {
 # where a new corner came too near a held one; the changed nets are then routed again from the same DEF.
 set rounds_allowed 6
 set keepouts {}
+set dropped {}
+set results [dict create]
 set route_seconds 0
 set routed_set [dict create]
 foreach name $routed_nets {
@@ -558,11 +560,41 @@ for {set round 1} {1} {incr round} {
         puts $log "  $marker"
     }
     flush $log
-    if {[llength $corner] == 0 || $round == $rounds_allowed} {
+
+    # the router's own markers of this round; a keep-out in one of them is dropped for good
+    set route_markers {}
+    if {[file exists $::env(HELD_DRC)]} {
+        set route_markers [read_markers $::env(HELD_DRC)]
+    }
+    file copy -force $wires_file [file join $build_dir respin_wires_$round.txt]
+    dict set results $round [list [llength $route_markers] [llength $corner]]
+    set step [expr {$dbu / 1000}]
+    set near [expr {40 * $step}]
+    set changed 0
+    foreach marker $route_markers {
+        lassign $marker type layer mx1 my1 mx2 my2 sources
+        puts $log "  router: $marker"
+        if {[string first obstruction $sources] < 0} {
+            continue
+        }
+        set kept {}
+        foreach keepout $keepouts {
+            lassign $keepout klayer kx1 ky1 kx2 ky2
+            if {$klayer eq $layer && $kx1 <= $mx2 * $dbu + $near && $kx2 >= $mx1 * $dbu - $near \
+                    && $ky1 <= $my2 * $dbu + $near && $ky2 >= $my1 * $dbu - $near} {
+                lappend dropped $keepout
+                puts $log "  keep-out dropped: $keepout"
+                set changed 1
+            } else {
+                lappend kept $keepout
+            }
+        }
+        set keepouts $kept
+    }
+    if {([llength $corner] == 0 && [llength $route_markers] == 0) || $round == $rounds_allowed} {
         break
     }
     # the keep-out covers the marker's box, between the two corners, rounded outward to whole nanometres
-    set step [expr {$dbu / 1000}]
     foreach marker $corner {
         lassign $marker type layer mx1 my1 mx2 my2
         set kx1 [expr {int(floor($mx1 * $dbu / $step)) * $step}]
@@ -576,9 +608,14 @@ for {set round 1} {1} {incr round} {
             set ky2 [expr {$ky1 + $step}]
         }
         set keepout "$layer $kx1 $ky1 $kx2 $ky2"
-        if {$keepout ni $keepouts} {
+        if {$keepout ni $keepouts && $keepout ni $dropped} {
             lappend keepouts $keepout
+            set changed 1
         }
+    }
+    if {!$changed} {
+        puts $log "  no keep-out to add or drop: the rounds end"
+        break
     }
     foreach name $routed_nets {
         set wire [[net $name] getWire]
@@ -587,18 +624,30 @@ for {set round 1} {1} {incr round} {
         }
     }
 }
-set markers 0
-if {[file exists [file join $report_dir respin_route_drc.rpt]]} {
-    set channel [open [file join $report_dir respin_route_drc.rpt]]
-    foreach line [split [read $channel] \n] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr markers
+
+# The round kept is the one with the fewest router markers, then the fewest corner-spacing markers, the earliest
+# of equals; its saved wires replace the last round's when it is another.
+set best $round
+foreach candidate_round [lsort -integer [dict keys $results]] {
+    lassign [dict get $results $candidate_round] route_count corner_count
+    lassign [dict get $results $best] best_route best_corner
+    if {$route_count < $best_route || ($route_count == $best_route && $corner_count < $best_corner) \
+            || ($route_count == $best_route && $corner_count == $best_corner && $candidate_round < $best)} {
+        set best $candidate_round
+    }
+}
+if {$best != $round} {
+    foreach name $routed_nets {
+        set wire [[net $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
         }
     }
-    close $channel
+    encode_wires [file join $build_dir respin_wires_$best.txt]
 }
-puts $log "route rounds: $round, keep-outs: [llength $keepouts], corner-spacing markers left: [llength $corner],\
-    other markers on changed nets: [llength $other]"
+lassign [dict get $results $best] markers corner_left
+puts $log "route rounds: $round, round kept: $best, keep-outs: [llength $keepouts], dropped: [llength $dropped],\
+    router markers: $markers, corner-spacing markers left: $corner_left"
 set unrouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
