@@ -240,3 +240,70 @@ its 25-minute limit. With the misses listed in ``signoff/pending``, the
 respin's sign-off at f35d07d on clean-3's build (signoff-r3) ends::
 
     SIGNOFF OPEN gre_respin (not signed off): 28 passed; open: routing, drc; not applicable: antenna, rebuilt, levels, faults
+
+Route in rounds (respin-6, respin-7)
+------------------------------------
+
+Since 90d40ab the route of ``eco/respin.tcl`` runs in rounds. After each
+held route, the routed changed nets' wires are encoded into the respin's
+database, and a child session (``eco/held_check.tcl``) runs the router's
+own checker, ``drt::check_drc``, on that database, where every net is
+regular again, over the box of the new wires widened by 2 um. Each
+corner-spacing marker on M2 or above that names a changed net becomes a
+keep-out (a routing obstruction of the marker's box, rounded out to whole
+nanometres) in the next round's scratch session, and the changed nets are
+routed again from the same held DEF. Since ac3caf5, a keep-out that the
+router cannot route around (a short with it among the router's markers) is
+dropped for good, a round's router stops after 24 passes, and the round
+kept is the one with the fewest router markers, then the fewest
+corner-spacing markers. At most six rounds run. The markers that name held
+nets only are the base's and are not acted on; the checker's markers are
+the flow's guide, and sign-off judges the final database on its own.
+
+respin-6 was a trial of 90d40ab on a base that ``make final`` had rebuilt
+at afb7852 (byte-identical to clean-4's: synthesis, placement, global
+route, route and ECO databases compared). Round 1 repeated respin-3 and
+the checker found the same 34 corner-spacing markers as signoff-r2 (3 on
+M2, 31 on M3); round 2 left 4, and round 3's router stuck for 64 passes on
+one short with a keep-out on M2 at (144.131, 81.702) that
+``coef_i[5]`` needed, and its check found 2 corner-spacing markers; the
+trial was stopped there and led to ac3caf5.
+
+respin-7 is the respin stage of clean-4 at ac3caf5
+(``build/respin/flow/reports/respin_edits.txt``)::
+
+    route round 1: 0 keep-outs, 34 corner-spacing markers and 4 other markers on changed nets
+    route round 2: 34 keep-outs, 4 corner-spacing markers and 4 other markers on changed nets
+    route round 3: 38 keep-outs, 1 corner-spacing markers and 4 other markers on changed nets
+      router: Short M2 144.1310 81.7010 144.1340 81.7030 {obstruction:  obstruction:  net:coef_i\[5\]}
+      keep-out dropped: M2 144131 81702 144134 81720
+    route round 4: 38 keep-outs, 4 corner-spacing markers and 4 other markers on changed nets
+    route round 5: 42 keep-outs, 3 corner-spacing markers and 4 other markers on changed nets
+    route round 6: 45 keep-outs, 1 corner-spacing markers and 4 other markers on changed nets
+      {Corner Spacing} M3 143.4420 79.4800 143.4600 79.4830 {net:g_lane\[1\].u_lane/net8426 net:respin_coef_lane_q_7}
+    route rounds: 6, round kept: 6, keep-outs: 45, dropped: 1, router markers: 0, corner-spacing markers left: 1
+    detailed route: 2910 s, 0 markers, 0 unrouted nets
+
+=====  =========  ==============  ===============  =========  =========
+Round  Keep-outs  Corner markers  Router markers   Route (s)  Check (s)
+=====  =========  ==============  ===============  =========  =========
+1              0              34                0        397        122
+2             34               4                0        396        145
+3             38               1   1 (keep-out)          794        106
+4             38               4                0        366        115
+5             42               3                0        385        110
+6             45               1                0        403        132
+=====  =========  ==============  ===============  =========  =========
+
+From round 3 on, every corner-spacing marker lies in the quantizer's
+corner of the die (x 142 to 150 um, y 79 to 82 um), where the 18 change-1
+gates, the coefficient nets and the held wires of ``u_reduce`` and lane 1
+are densest; each later round's markers name other pairs of nets there.
+The four other markers of every round are end-of-line markers of the
+changed net ``net7542`` alone, on M4 near (128.73, 37.87) um (128.77 in
+round 1). Sign-off's routing check, which leaves out the bare checker's
+false markers at its tiles' edges, reported none there in signoff-r2; the
+rounds do not act on them, and clean-4's sign-off judges them. The six
+rounds' scratch sessions took 2,910 s (2,741 s of it in the detailed
+router, the Route column) and their checks 730 s, against respin-3's one
+detailed route of 252 s.

@@ -370,10 +370,33 @@ estimate.
      - the 34 corner-to-corner misses, listed as pending
      - 96,238
      - 12,825
+   * - respin-6
+     - 90d40ab
+     - trial of the route in rounds on a base rebuilt at afb7852: 34, 4 and
+       then 2 corner-spacing markers; round 3 stuck on a keep-out, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - stopped in round 3
+     - 96,238
+     - 13,026
+   * - respin-7
+     - ac3caf5
+     - respin inside clean-4: 18 + 7 spare cells, 76 nets routed in six
+       rounds (2,910 s), 45 keep-outs, round 6 kept
+     - +745.95 on the broadcast stage; +37.06 on clk
+     - 0
+     - +8.76 at FF
+     - 0
+     - 0 router markers; router checker: 1 corner-spacing marker on M3
+     - 96,238
+     - 13,026
 
 Records: place (place-1 and place-2), rtl_freeze, cts_route (cts-2, grt-2,
 route-1, final-1, and the clock spread by branch), signoff (signoff-1,
 route-2, eco-1, the sign-off of final-2, eco-2, the sign-off of final-3,
 the flow's +17.0 ps report, and signoff-5, signoff-r2 and the release
 runs), clean (clean-1, signoff-4, clean-2 and clean-3), respin (respin-1,
-signoff-r1, respin-2 and respin-3).
+signoff-r1, respin-2, respin-3, and the route in rounds of respin-6 and
+respin-7).
