@@ -163,3 +163,31 @@ with each broken copy failing for its own reason (moved, resized, removed,
 tied and output copies; a gate shape added to the GDS).
 
 The sign-offs are in runs/signoff.rst.
+
+Clean run clean-4 (not complete)
+================================
+
+``make -j4 signoff`` at 90d40ab in a fresh clone with ``build`` linked to
+an empty folder, from 04:16:48, built the base to its final database; its
+synthesis, placement, global route, route and ECO databases are equal byte
+for byte to those of a ``make final`` at afb7852 run beside it. The make
+was stopped as it started the respin's route, the clone moved to ac3caf5
+(which changes only ``eco/``), and ``make -j4 signoff`` went on at 07:12,
+redoing nothing of the base. So clean-4 is not one ``make signoff`` from
+an empty build folder. Stage times ran long beside the other build and CI.
+
+Results at ac3caf5: the respin stage respin-7 (runs/respin.rst: six route
+rounds, 1 corner-spacing marker left by the router's checker, broadcast
+stage +745.95 ps, setup +37.06 ps and hold +8.76 ps at FF on the flow's
+extraction); every project check passed: spares, SLVT, floorplan, the
+broken-copy cases, scan shift of both revisions (130 bits over 1,297
+cycles, and 8 wrong bits with a flop bypassed), and::
+
+    rewired pins 198, changed nets 78, new nets 24, untouched nets with other wires 0
+    PASS respin: 25 spare cells rewired, no base cell changed, every untouched net keeps its wires
+    PASS xor: 36 layers compared, 11 metal or via layers changed, no other layer differs
+
+(the renamed tie net of ``res_data[63]`` counts among the new nets and its
+pin among the rewired ones; respin-2's 197, 77 and 23 were counted before
+the names stage). The sign-offs of gre and gre_respin had started but not
+ended when these records were written, so clean-4 has no verdict.
