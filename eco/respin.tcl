@@ -3,6 +3,7 @@
 # Only the nets whose pins change lose their wires and are routed again; every other wire stays as it is.
 source [file join [file dirname [info script]] .. flow lib.tcl]
 source [file join [file dirname [info script]] .. flow extract.tcl]
+source [file join [file dirname [info script]] corner_fix.tcl]
 set_thread_count 4
 set corners {SS FF TT}
 
@@ -491,6 +492,7 @@ set rounds_allowed 6
 set keepouts {}
 set dropped {}
 set results [dict create]
+set corner_markers [dict create]
 set route_seconds 0
 set routed_set [dict create]
 foreach name $routed_nets {
@@ -568,6 +570,7 @@ for {set round 1} {1} {incr round} {
     }
     file copy -force $wires_file [file join $build_dir respin_wires_$round.txt]
     dict set results $round [list [llength $route_markers] [llength $corner]]
+    dict set corner_markers $round $corner
     set step [expr {$dbu / 1000}]
     set near [expr {40 * $step}]
     set changed 0
@@ -646,6 +649,11 @@ if {$best != $round} {
     encode_wires [file join $build_dir respin_wires_$best.txt]
 }
 lassign [dict get $results $best] markers corner_left
+# the corners that the rounds left get the line-end fix of eco/corner_fix.tcl, if the checker then passes it
+if {$corner_left > 0} {
+    set corner_left [fix_corners [dict get $corner_markers $best] [file join $build_dir respin_wires_$best.txt] \
+                         $routed_nets $routed_set]
+}
 puts $log "route rounds: $round, round kept: $best, keep-outs: [llength $keepouts], dropped: [llength $dropped],\
     router markers: $markers, corner-spacing markers left: $corner_left"
 set unrouted 0
