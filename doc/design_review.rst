@@ -69,7 +69,9 @@ test or run that covers the fix; "open" means that it has not run yet.
        stage keeps each name on its logical driver. The respin stage
        (respin-3) wires change 1 from 18 of these AO22 and leaves 743.9 ps
        of setup slack at SS on the broadcast stage; the respin's bench runs
-       ``saturate`` and ``extreme`` pass (signoff-r2).
+       ``saturate`` and ``extreme`` pass (signoff-r2). respin-8, whose
+       route runs in rounds and ends with a line-end fix, leaves 745.95 ps
+       there, and its sign-off signoff-r4 passes, these runs included.
    * - R5
      - A sticky bit from the bare range flag reads 1 after reset, because the
        reciprocal's input is 0, and bit 63 driven straight to the port
@@ -82,7 +84,8 @@ test or run that covers the fix; "open" means that it has not run yet.
        database and on clean-3's (``flow/check_spares.tcl``). respin-3
        builds the change from two of these flops and five gates, and the
        bit-63 checks of every respin bench run pass, with ``low_energy``
-       covering resets and backpressure (signoff-r2).
+       covering resets and backpressure (signoff-r2, and signoff-r4 on
+       respin-8, whose gate simulation passes all twelve runs too).
    * - R6
      - Three lanes take 792 cycles a group; five need 13 macros and leave 7
        loop cycles; six leave 5 loop cycles against the 6 needed.
@@ -163,4 +166,5 @@ test or run that covers the fix; "open" means that it has not run yet.
      - A probe of the base RTL counted one reciprocal strobe per member in
        runs workload (192) and mixed (266). The respin bench run
        ``low_energy`` has low-energy members first, in the middle and
-       last, and ``mixed`` and ``ingest`` have one last (signoff-r2).
+       last, and ``mixed`` and ``ingest`` have one last (signoff-r2;
+       signoff-r4 on respin-8, in RTL and gate simulation).

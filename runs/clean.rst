@@ -191,3 +191,22 @@ cycles, and 8 wrong bits with a flop bypassed), and::
 pin among the rewired ones; respin-2's 197, 77 and 23 were counted before
 the names stage). The sign-offs of gre and gre_respin had started but not
 ended when these records were written, so clean-4 has no verdict.
+
+Clean run clean-5 (interrupted)
+===============================
+
+``make -j4 signoff`` at 9ff6936 in a fresh clone with ``build`` linked to
+an empty folder, from 11:28. It built the base from RTL to its final
+database, GDS and views without a stop. Its respin stage, in the check of
+round 5, lost the router's checker (16 GB) to the kernel's out-of-memory
+kill, while a sign-off of respin-8 and a ``--release`` run of the base ran
+beside it; the stage failed, as it must when a child session fails, and
+make stopped with status 2 at 14:39. The release run was stopped, and
+``make -j4 signoff`` went on in the same clone at the same commit at 14:53,
+redoing the respin stage and nothing of the base. So clean-5, too, is not
+one uninterrupted ``make signoff``. Its sign-offs had not ended when these
+records were written; CI passed at 9ff6936 in 1,807 s beside it.
+
+Lesson kept for the next clean run: the respin's checker needs 16 GB, and a
+sign-off up to 10 GB, so a clean run goes with at most one other sign-off
+beside it.

@@ -307,3 +307,81 @@ rounds do not act on them, and clean-4's sign-off judges them. The six
 rounds' scratch sessions took 2,910 s (2,741 s of it in the detailed
 router, the Route column) and their checks 730 s, against respin-3's one
 detailed route of 252 s.
+
+Line-end fix (respin-8) and signoff-r4
+--------------------------------------
+
+Since 6d573a9 the corner-spacing markers that the rounds leave get a
+line-end fix (``eco/corner_fix.tcl``). The changed wire whose corner lies
+on the marker gets a patch on the marker's layer that runs its end past
+the held wire's corner by half the layer's minimum width, so that the two
+wires face each other edge to edge at the ordinary 18 nm spacing, to which
+the corner-to-corner rule does not apply; the held wire keeps its shape.
+The patch is kept only if the router's checker, in a child session over the
+markers' box widened by 1 um, finds no marker that names a changed net;
+otherwise a patch of a full width is tried, and then the kept round's wires
+stand as they were. On respin-7's database the checker found the M3 marker
+at (143.44, 79.48) in that box before the patch and none after it; a
+marker placed where no changed wire has a corner got no patch and left the
+round's wires unchanged.
+
+respin-8 is ``make respin-final`` at 9ff6936 on clean-4's base build
+(base databases unchanged since 90d40ab, so make redid only the respin). The
+rounds repeated respin-7 exactly, and the fix took the last marker
+(``build/respin/flow/reports/respin_edits.txt``)::
+
+    route round 6: 45 keep-outs, 1 corner-spacing markers and 4 other markers on changed nets
+    line-end fix at 1 half widths: 1 patches, 0 markers without a changed wire's corner
+      patch: respin_coef_lane_q_7 M3 143433 79480 -9 0 9 12
+      check over 142442 78480 144460 80483: 0 markers of changed nets
+    route rounds: 6, round kept: 6, keep-outs: 45, dropped: 1, router markers: 0, corner-spacing markers left: 0
+    detailed route: 3149 s, 0 markers, 0 unrouted nets
+
+The patch is 18 x 12 nm of M3 on ``respin_coef_lane_q_7``, whose wire end
+now runs 9 nm past the start of the held wire of
+``g_lane[1].u_lane/net8426`` on the next track. The broadcast stage keeps
++745.95 ps at SS (flow extraction). The six rounds' scratch sessions took
+3,149 s (2,947 s of it in the detailed router) and their checks 793 s,
+beside other runs; the fix's check took 10 s.
+
+The respin's project checks on respin-8 (``make -k respin-checks``)::
+
+    change 1: 18 cells, 18 AO22x1
+    change 2: 7 cells, 1 AND2x2, 2 AOI21x1, 1 INVx1, 1 NAND2x1, 2 SDFHx1
+    rewired pins 198, changed nets 78, new nets 24, untouched nets with other wires 0
+    PASS respin: 25 spare cells rewired, no base cell changed, every untouched net keeps its wires
+    PASS xor: 36 layers compared, 11 metal or via layers changed, no other layer differs
+
+with the broken copies failing as they must. Shapes changed by layer: M1
+97, V1 327, M2 1,178, V2 2,173, M3 1,581, V3 1,091, M4 603, V4 199, M5 132,
+V5 72, M6 34; V6, M7 and every device, contact and local-interconnect layer
+equal.
+
+The four end-of-line markers of ``net7542`` on M4 that every round reports
+lie on a 72 nm M4 jog between two V3 vias whose M4 pads are as tall as the
+wire, so the jog and its pads form one rectangle; the checker flags the
+gap between the pads, which has metal. They are not acted on.
+
+``signoff run signoff/gre_respin.toml -j 6`` on this build (signoff-r4,
+9ff6936, with ``signoff/pending`` empty) passed every check::
+
+    PASS  frozen       7 of 7 items passed, 661 s
+    PASS  slack        39 of 39 items passed, 1342 s
+    PASS  gatesim      24 of 24 items passed, 2138 s
+    PASS  routing      6 of 6 items passed, 3057 s
+    PASS  drc          3 of 3 items passed, 3338 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS gre_respin: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Routing: 0 violations, 0 shorts, 0 of 95,587 signal nets open. DRC: the
+deck's 258 rules on 92 of the die's 459 windows, no judged marker. Setup
++37.06 ps at SS (func, ``u_reduce/prod_i[24]``), +0.93 ns (shift); hold
++12.35 ps at SS, +11.42 ps at TT, +8.76 ps at FF in both modes; IR drop
+0.76% on VSS and 0.39% on VDD (estimates: typical-only fakeram views);
+``equiv`` and ``rtl`` pass against the patched RTL (``rtl``: 9,298 of
+10,386 registers proved, the rest on 64 random runs of 20,000 cycles);
+``mutants`` 30 of 30, and 17 of 20 in control logic with one proved
+equivalent: the three survivors are the ones that runs/rtl_freeze.rst
+lists, the lane pipeline's clock gate held on among them, which this
+version of sign-off counts. signoff-r4 is not part of a clean run: its
+base was built by clean-4 at 90d40ab.

@@ -392,11 +392,34 @@ estimate.
      - 0 router markers; router checker: 1 corner-spacing marker on M3
      - 96,238
      - 13,026
+   * - respin-8
+     - 9ff6936
+     - ``make respin-final`` on clean-4's base build: the six rounds of
+       respin-7 again (3,149 s), then the line-end fix of the last corner
+       (one 18 x 12 nm M3 patch)
+     - +745.95 on the broadcast stage
+     - 0
+     - not timed by the stage
+     - 0
+     - 0 router markers; router checker: 0 corner-spacing markers
+     - 96,238
+     - 13,026
+   * - signoff-r4
+     - respin-8's build at 9ff6936
+     - ``signoff run signoff/gre_respin.toml -j 6``, nothing pending:
+       SIGNOFF PASS, 30 passed (``record`` 16 of 16)
+     - +37.06 (SS, sign-off extraction); shift mode +0.93 ns
+     - 0
+     - +12.35 at SS, +11.42 at TT, +8.76 at FF
+     - 0
+     - DRC passes (92 windows); routing 0 violations, 0 shorts, 0 opens
+     - 96,238
+     - 12,825 (sign-off placement figure)
 
 Records: place (place-1 and place-2), rtl_freeze, cts_route (cts-2, grt-2,
 route-1, final-1, and the clock spread by branch), signoff (signoff-1,
 route-2, eco-1, the sign-off of final-2, eco-2, the sign-off of final-3,
 the flow's +17.0 ps report, and signoff-5, signoff-r2 and the release
-runs), clean (clean-1, signoff-4, clean-2 and clean-3), respin (respin-1,
-signoff-r1, respin-2, respin-3, and the route in rounds of respin-6 and
-respin-7).
+runs), clean (clean-1, signoff-4, clean-2, clean-3, clean-4 and clean-5),
+respin (respin-1, signoff-r1, respin-2, respin-3, the route in rounds of
+respin-6 and respin-7, and the line-end fix of respin-8 with signoff-r4).
