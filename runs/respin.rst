@@ -352,7 +352,9 @@ The respin's project checks on respin-8 (``make -k respin-checks``)::
     PASS respin: 25 spare cells rewired, no base cell changed, every untouched net keeps its wires
     PASS xor: 36 layers compared, 11 metal or via layers changed, no other layer differs
 
-with the broken copies failing as they must. Shapes changed by layer: M1
+with the broken copies failing as they must, and the scan shift
+simulation of respin-8's netlist passes (130 bits over 1,297 cycles), as
+does the floorplan check of its final database. Shapes changed by layer: M1
 97, V1 327, M2 1,178, V2 2,173, M3 1,581, V3 1,091, M4 603, V4 199, M5 132,
 V5 72, M6 34; V6, M7 and every device, contact and local-interconnect layer
 equal.

@@ -404,6 +404,17 @@ estimate.
      - 0 router markers; router checker: 0 corner-spacing markers
      - 96,238
      - 13,026
+   * - signoff-6
+     - clean-4's base build at 9ff6936
+     - ``signoff run signoff/gre.toml -j 6``, nothing pending: SIGNOFF
+       PASS, 29 passed (``record`` 16 of 16)
+     - +37.07 (SS, sign-off extraction)
+     - 0
+     - +8.75 at FF
+     - 0
+     - DRC passes (92 windows), LVS passes
+     - 96,238
+     - 12,825 (sign-off placement figure)
    * - signoff-r4
      - respin-8's build at 9ff6936
      - ``signoff run signoff/gre_respin.toml -j 6``, nothing pending:
@@ -422,4 +433,5 @@ route-2, eco-1, the sign-off of final-2, eco-2, the sign-off of final-3,
 the flow's +17.0 ps report, and signoff-5, signoff-r2 and the release
 runs), clean (clean-1, signoff-4, clean-2, clean-3, clean-4 and clean-5),
 respin (respin-1, signoff-r1, respin-2, respin-3, the route in rounds of
-respin-6 and respin-7, and the line-end fix of respin-8 with signoff-r4).
+respin-6 and respin-7, and the line-end fix of respin-8), and signoff
+(signoff-6 and signoff-r4).

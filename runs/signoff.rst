@@ -347,3 +347,65 @@ checkout of 8ce4c26, in 1,597 s::
 ``record`` compares the run's figures with runs/signoff.csv, which held
 signoff-3's figures for gre; every figure was within its 2%. The respin has
 no release run, since it is not signed off.
+
+Sign-offs at 9ff6936 (signoff-6, signoff-r4)
+--------------------------------------------
+
+``signoff run signoff/gre.toml -j 6`` (signoff-6, 2,879 s) and
+``signoff run signoff/gre_respin.toml -j 6`` (signoff-r4, 3,359 s), each
+with its own ``--out``, on clean-4's base build (90d40ab; the base's
+inputs are unchanged since) and the respin that ``make respin-final``
+rebuilt on it at 9ff6936 (respin-8), with ``signoff/pending`` empty. Not
+run with ``--record`` or ``--release``; ``record`` compared each run's
+figures with runs/signoff.csv and passed. Each check, as the tool printed
+it:
+
+=============  ==========================  ==========================
+Check          gre (signoff-6)             gre_respin (signoff-r4)
+=============  ==========================  ==========================
+lock           PASS 2 of 2                 PASS 1 of 1
+design         PASS 14 of 14               PASS 14 of 14
+bench          PASS 14 of 14               PASS 16 of 16
+coverage       PASS 3 of 3                 PASS 3 of 3
+mutants        PASS 2 of 2                 PASS 2 of 2
+gatesim        PASS 20 of 20               PASS 24 of 24
+size           PASS 2 of 2                 PASS 2 of 2
+equiv          PASS 6 of 6                 PASS 6 of 6
+rtl            PASS 7 of 7                 PASS 7 of 7
+structure      PASS 7 of 7                 PASS 7 of 7
+crossings      PASS 7 of 7                 PASS 7 of 7
+frozen         N/A                         PASS 7 of 7
+placement      PASS 4 of 4                 PASS 4 of 4
+macros         PASS 11 of 11               PASS 11 of 11
+grid           PASS 7 of 7                 PASS 7 of 7
+routing        PASS 6 of 6                 PASS 6 of 6
+antenna        N/A                         N/A
+power          PASS 4 of 4                 PASS 4 of 4
+ir             PASS 2 of 2                 PASS 2 of 2
+drc            PASS 3 of 3                 PASS 3 of 3
+lvs            PASS 7 of 7                 PASS 7 of 7
+corners        PASS 11 of 11               PASS 11 of 11
+parasitics     PASS 3 of 3                 PASS 3 of 3
+slack          PASS 39 of 39               PASS 39 of 39
+clocks         PASS 16 of 16               PASS 16 of 16
+electrical     PASS 13 of 13               PASS 13 of 13
+sdc            PASS 23 of 23               PASS 23 of 23
+constrained    PASS 19 of 19               PASS 19 of 19
+exceptions     PASS 3 of 3                 PASS 3 of 3
+rebuilt        N/A                         N/A
+levels         N/A                         N/A
+goals          PASS 3 of 3                 PASS 3 of 3
+faults         N/A                         N/A
+record         PASS 16 of 16               PASS 16 of 16
+verdict        SIGNOFF PASS, 29 passed     SIGNOFF PASS, 30 passed
+=============  ==========================  ==========================
+
+Figures of signoff-6 (gre): setup +37.07 ps at SS, hold +8.75 ps at FF,
+power 75.83 mW, 452,360 um of wire, as in signoff-5. Figures of signoff-r4
+(gre_respin): setup +37.06 ps at SS (``u_reduce/prod_i[24]``), shift +0.93
+ns; hold +12.35 ps at SS, +11.42 ps at TT, +8.76 ps at FF in both modes;
+power 75.83 mW; 452,750 um of wire; routing 0 violations and 0 opens of
+95,587 signal nets; DRC on 92 of 459 windows with no judged marker. Both
+count 17 of 20 control mutants caught, 1 proved equivalent: sign-off 1.6d
+counts the clock-gate mutant that signoff-5 set aside (runs/rtl_freeze.rst).
+Neither is a release run: release 1.0 waits for a clean run.
