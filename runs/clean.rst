@@ -204,8 +204,10 @@ beside it; the stage failed, as it must when a child session fails, and
 make stopped with status 2 at 14:39. The release run was stopped, and
 ``make -j4 signoff`` went on in the same clone at the same commit at 14:53,
 redoing the respin stage and nothing of the base. So clean-5, too, is not
-one uninterrupted ``make signoff``. Its sign-offs had not ended when these
-records were written; CI passed at 9ff6936 in 1,807 s beside it.
+one uninterrupted ``make signoff``. Since its sign-offs could not end
+before these records, it was stopped at 16:05 in its respin stage, after
+round 5 of the route had given the same markers as respin-8's (34, 4, 1,
+4, 3); it has no verdict. CI passed at 9ff6936 in 1,807 s beside it.
 
 Lesson kept for the next clean run: the respin's checker needs 16 GB, and a
 sign-off up to 10 GB, so a clean run goes with at most one other sign-off
