@@ -7,29 +7,29 @@ exit status 0 and SIGNOFF PASS on gre. The Makefile of that commit builds
 the base only; the respin's stages came later (runs/respin.rst). Each stage
 used the thread count that its script pins:
 
-==============  =======  ========  ===========================================
-Stage           Threads  Minutes   Tool lines
-==============  =======  ========  ===========================================
-synthesis       4        5         93,160 cells (sign-off ``size``)
-floorplan, grid 4        2         die 267.408 x 168.750 um
-scan swap       4        1
-placement       4        12        ``GPL-1001`` finished at iteration 387;
-                                   clk WNS +95.1 ps (ideal clocks)
-spares, stitch  4        2         1,941 spares; 8 chains
-clock tree      8        6         tree built in 53 s, 1,611 buffers;
-                                   ``RSZ-0032`` 3,795 hold buffers
-global route    8        7         overflow 0 / 0 / 0; ``RSZ-0032`` 211 hold
-                                   buffers; clk WNS +7.9 ps (scan_out[7])
-detailed route  12       62        detailed route 3636 s, 0 router markers,
-                                   0 unrouted nets
-ECO             8 and 12 52        10 nets split (30 buffers), 300 hold
-                                   buffers, 94,915 wires destroyed; detailed
-                                   route 2665 s, 0 markers, 0 unrouted nets
-final           8        6         fill, GDS; clk +37.06 ps, clk_ing +820.1
-                                   ps at SS, hold +8.75 ps at FF
-checks, views   2 to 4   10        every project check passes
-sign-off        8 cores  40        SIGNOFF PASS gre: 28 passed
-==============  =======  ========  ===========================================
+================  =========  ========  ===========================================
+Stage             Threads    Minutes   Tool lines
+================  =========  ========  ===========================================
+synthesis         4          5         93,160 cells (sign-off ``size``)
+floorplan, grid   4          2         die 267.408 x 168.750 um
+scan swap         4          1
+placement         4          12        ``GPL-1001`` finished at iteration 387;
+                                       clk WNS +95.1 ps (ideal clocks)
+spares, stitch    4          2         1,941 spares; 8 chains
+clock tree        8          6         tree built in 53 s, 1,611 buffers;
+                                       ``RSZ-0032`` 3,795 hold buffers
+global route      8          7         overflow 0 / 0 / 0; ``RSZ-0032`` 211 hold
+                                       buffers; clk WNS +7.9 ps (scan_out[7])
+detailed route    12         62        detailed route 3636 s, 0 router markers,
+                                       0 unrouted nets
+ECO               8 and 12   52        10 nets split (30 buffers), 300 hold
+                                       buffers, 94,915 wires destroyed; detailed
+                                       route 2665 s, 0 markers, 0 unrouted nets
+final             8          6         fill, GDS; clk +37.06 ps, clk_ing +820.1
+                                       ps at SS, hold +8.75 ps at FF
+checks, views     2 to 4     10        every project check passes
+sign-off          8 cores    40        SIGNOFF PASS gre: 28 passed
+================  =========  ========  ===========================================
 
 The times are wall-clock on a machine that ran other work beside the
 run, so they are longer than the stages alone take (detailed route took
@@ -104,34 +104,34 @@ the respin on the base's final database, both revisions' views, every
 project check and both sign-offs. The machine ran CI beside it for 15
 minutes. Stage by stage, with each stage's pinned thread count:
 
-==============  =======  ========  ===========================================
-Stage           Threads  Minutes   Tool lines
-==============  =======  ========  ===========================================
-synthesis       4        4         93,160 cells (sign-off ``size``)
-floorplan, grid 4        2         die 267.408 x 168.750 um
-scan swap       4        1
-placement       4        10        ``GPL-1001`` finished at iteration 387;
-                                   88,156 cells, 47.4%
-spares, stitch  4        1         1,941 spares; 8 chains
-clock tree      8        5         95,696 cells after the tree and repair
-global route    8        5         overflow 0; 95,908 cells after repair
-detailed route  12       26        detailed route 1504 s, 0 router markers,
-                                   0 unrouted nets
-ECO             8 and 12 29        30 split and 300 hold buffers, 94,915
-                                   wires destroyed; detailed route 1405 s,
-                                   0 markers, 0 unrouted nets
-final           8        3         fill, GDS; clk +37.06 ps, hold +8.75 ps
-                                   at FF (flow extraction)
-respin          4        11        18 + 7 spare cells, 77 changed nets, 76
-                                   routed in 252 s, 0 markers
-respin names,   4 and 8  3         res_data[63]'s old tie net renamed; fill,
-final                              GDS
-views           4        8 each    both revisions
-checks          2 to 4   37        every project check passes (below)
-sign-off gre    8 cores  23        SIGNOFF PASS gre: 28 passed (signoff-5)
-sign-off        8 cores  27        SIGNOFF FAIL gre_respin: 27 passed;
-gre_respin                         failed: routing, drc (signoff-r2)
-==============  =======  ========  ===========================================
+================  =========  ========  ===========================================
+Stage             Threads    Minutes   Tool lines
+================  =========  ========  ===========================================
+synthesis         4          4         93,160 cells (sign-off ``size``)
+floorplan, grid   4          2         die 267.408 x 168.750 um
+scan swap         4          1
+placement         4          10        ``GPL-1001`` finished at iteration 387;
+                                       88,156 cells, 47.4%
+spares, stitch    4          1         1,941 spares; 8 chains
+clock tree        8          5         95,696 cells after the tree and repair
+global route      8          5         overflow 0; 95,908 cells after repair
+detailed route    12         26        detailed route 1504 s, 0 router markers,
+                                       0 unrouted nets
+ECO               8 and 12   29        30 split and 300 hold buffers, 94,915
+                                       wires destroyed; detailed route 1405 s,
+                                       0 markers, 0 unrouted nets
+final             8          3         fill, GDS; clk +37.06 ps, hold +8.75 ps
+                                       at FF (flow extraction)
+respin            4          11        18 + 7 spare cells, 77 changed nets, 76
+                                       routed in 252 s, 0 markers
+respin names,     4 and 8    3         res_data[63]'s old tie net renamed; fill,
+final                                  GDS
+views             4          8 each    both revisions
+checks            2 to 4     37        every project check passes (below)
+sign-off gre      8 cores    23        SIGNOFF PASS gre: 28 passed (signoff-5)
+sign-off          8 cores    27        SIGNOFF FAIL gre_respin: 27 passed;
+gre_respin                             failed: routing, drc (signoff-r2)
+================  =========  ========  ===========================================
 
 Against clean-2 and respin-2
 ----------------------------
