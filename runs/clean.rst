@@ -212,3 +212,54 @@ round 5 of the route had given the same markers as respin-8's (34, 4, 1,
 Lesson kept for the next clean run: the respin's checker needs 16 GB, and a
 sign-off up to 10 GB, so a clean run goes with at most one other sign-off
 beside it.
+
+Clean run clean-6 (running when these records were written)
+===========================================================
+
+``make -j4 signoff`` at 3547ba4 in a fresh clone with ``build`` linked to
+an empty folder, from 16:51:21, with nothing else heavy beside it but the
+two ``--release`` runs below, each started once its revision's views were
+written. The machine ran every stage about 1.7 times slower than in
+clean-3 at the same thread counts; nothing else ran during the base's
+stages. Stage by stage (wall clock from each stage's log):
+
+================  =========  ========  ===========================================
+Stage             Threads    Minutes   Tool lines
+================  =========  ========  ===========================================
+synthesis         4          9
+floorplan, grid   4          4
+scan swap         4          1
+placement         4          18
+spares, stitch    4          1
+clock tree        8          11
+global route      8          11
+detailed route    12         49        detailed route 2829 s, 0 router markers,
+                                       0 unrouted nets
+ECO               8 and 12   57        300 hold buffers; detailed route 0
+                                       violations (42 minutes)
+final             8          7         clk +37.06 ps, hold +8.75 ps at FF
+                                       (flow extraction)
+views             4          17        base, beside the respin stage
+respin            4          88        six rounds, rounds and markers as
+                                       respin-8; line-end fix: one 18 x 12 nm
+                                       M3 patch; detailed route 3505 s, 0
+                                       markers, 0 corner markers left
+respin names,     4 and 8    6
+final
+================  =========  ========  ===========================================
+
+The base's final DEF is equal byte for byte to clean-4's, and its final
+report (setup and hold paths) equals clean-4's line for line; the GDS
+differs only in its bytes. The respin stage (respin-9) repeats respin-8:
+change 1 18 AO22x1, change 2 7 cells (NAND2x1, 2 AOI21x1, AND2x2, INVx1, 2
+SDFHx1), the same six rounds (45 keep-outs in the last, one dropped), the
+same patch ``respin_coef_lane_q_7 M3 143433 79480 -9 0 9 12`` and a
+broadcast stage of +745.95 ps at SS; its edit report differs from
+respin-8's only in the router's time.
+
+``signoff run signoff/gre.toml --release --out build/release_gre -j 4``
+ran on clean-6's base from 19:56 to 21:04 beside the respin stage and gave
+SIGNOFF PASS (release-2, runs/signoff.rst). The respin's release run was
+to start once the respin's views were written, and the make's own checks
+and sign-offs were still to come when these records were written, so
+clean-6 has no verdict here.

@@ -426,12 +426,46 @@ estimate.
      - DRC passes (92 windows); routing 0 violations, 0 shorts, 0 opens
      - 96,238
      - 12,825 (sign-off placement figure)
+   * - clean-6
+     - 3547ba4
+     - ``make -j4 signoff`` from an empty build folder: base from RTL to
+       GDS and views (final DEF equal to clean-4's); still running at
+       these records
+     - +37.06 / +820 (flow extraction)
+     - 0
+     - +8.75 at FF
+     - 0
+     - 0 router markers, 0 unrouted nets
+     - 96,238
+     - 13,026
+   * - respin-9
+     - 3547ba4
+     - clean-6's respin stage: the six rounds and the line-end fix of
+       respin-8 again (3,505 s of detailed route)
+     - +745.95 on the broadcast stage
+     - 0
+     - not timed by the stage
+     - 0
+     - 0 router markers; router checker: 0 corner-spacing markers
+     - 96,238
+     - 13,026
+   * - release-2
+     - clean-6 at 3547ba4
+     - ``signoff run signoff/gre.toml --release``, 4 cores, 4,113 s:
+       SIGNOFF PASS, 29 passed, ``record`` 16 of 16
+     - +37.07 (SS, sign-off extraction)
+     - 0
+     - +8.75 at FF
+     - 0
+     - DRC passes (92 windows), LVS passes
+     - 96,238
+     - 12,825 (sign-off placement figure)
 
 Records: place (place-1 and place-2), rtl_freeze, cts_route (cts-2, grt-2,
 route-1, final-1, and the clock spread by branch), signoff (signoff-1,
 route-2, eco-1, the sign-off of final-2, eco-2, the sign-off of final-3,
 the flow's +17.0 ps report, and signoff-5, signoff-r2 and the release
-runs), clean (clean-1, signoff-4, clean-2, clean-3, clean-4 and clean-5),
-respin (respin-1, signoff-r1, respin-2, respin-3, the route in rounds of
-respin-6 and respin-7, and the line-end fix of respin-8), and signoff
-(signoff-6 and signoff-r4).
+runs), clean (clean-1, signoff-4, clean-2, clean-3, clean-4, clean-5 and
+clean-6 with respin-9), respin (respin-1, signoff-r1, respin-2, respin-3,
+the route in rounds of respin-6 and respin-7, and the line-end fix of
+respin-8), and signoff (signoff-6, signoff-r4 and release-2).

@@ -409,3 +409,38 @@ power 75.83 mW; 452,750 um of wire; routing 0 violations and 0 opens of
 count 17 of 20 control mutants caught, 1 proved equivalent: sign-off 1.6d
 counts the clock-gate mutant that signoff-5 set aside (runs/rtl_freeze.rst).
 Neither is a release run: release 1.0 waits for a clean run.
+
+Release run release-2 (clean-6, 3547ba4)
+----------------------------------------
+
+``signoff run signoff/gre.toml --release --out build/release_gre -j 4`` on
+clean-6's base build, in clean-6's clone at 3547ba4, from 19:56 to 21:04
+(4,113 s), beside clean-6's respin stage. Each check as the tool printed
+it::
+
+    PASS  lock         2 of 2      PASS  size         2 of 2
+    PASS  design       14 of 14    PASS  structure    7 of 7
+    PASS  coverage     3 of 3      PASS  placement    4 of 4
+    PASS  crossings    7 of 7      PASS  equiv        6 of 6
+    PASS  bench        14 of 14    PASS  lvs          7 of 7
+    PASS  grid         7 of 7      PASS  rtl          7 of 7
+    PASS  electrical   13 of 13    PASS  parasitics   3 of 3
+    PASS  slack        39 of 39    PASS  corners      11 of 11
+    PASS  macros       11 of 11    PASS  exceptions   3 of 3
+    PASS  constrained  19 of 19    PASS  clocks       16 of 16
+    PASS  sdc          23 of 23    PASS  power        4 of 4
+    PASS  routing      6 of 6      PASS  gatesim      20 of 20
+    PASS  ir           2 of 2      PASS  mutants      2 of 2
+    PASS  drc          3 of 3      PASS  goals        3 of 3
+    PASS  record       16 of 16
+    N/A   frozen, rebuilt, antenna, levels, faults
+    SIGNOFF PASS gre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures: setup +37.07 ps at SS, +172.2 ps at TT, +246.2 ps at FF (func),
++0.93 ns at SS (shift); hold +12.35 ps at SS, +11.42 ps at TT, +8.75 ps at
+FF in both modes; port registers within 41.4 ps of their mean; clock pin
+slew 37.8 ps; power 75.83 mW and IR drop 0.76% (estimates: typical-only
+fakeram views); 452,362 um of wire, 0 router violations; DRC no judged
+marker on 92 of 459 windows; control mutants 85% (17 of 20). ``record``
+compared these with runs/signoff.csv and passed. The figures equal
+signoff-5's and signoff-6's.
