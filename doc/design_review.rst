@@ -72,6 +72,9 @@ test or run that covers the fix; "open" means that it has not run yet.
        ``saturate`` and ``extreme`` pass (signoff-r2). respin-8, whose
        route runs in rounds and ends with a line-end fix, leaves 745.95 ps
        there, and its sign-off signoff-r4 passes, these runs included.
+       Release 1.0's respin stage respin-9 (clean-6) leaves 745.95 ps
+       again, and its sign-offs signoff-r5 and release-r1 pass, these runs
+       included.
    * - R5
      - A sticky bit from the bare range flag reads 1 after reset, because the
        reciprocal's input is 0, and bit 63 driven straight to the port
@@ -85,7 +88,9 @@ test or run that covers the fix; "open" means that it has not run yet.
        builds the change from two of these flops and five gates, and the
        bit-63 checks of every respin bench run pass, with ``low_energy``
        covering resets and backpressure (signoff-r2, and signoff-r4 on
-       respin-8, whose gate simulation passes all twelve runs too).
+       respin-8, whose gate simulation passes all twelve runs too; in
+       release 1.0, signoff-r5 and release-r1 on respin-9 pass them in RTL
+       and gate simulation).
    * - R6
      - Three lanes take 792 cycles a group; five need 13 macros and leave 7
        loop cycles; six leave 5 loop cycles against the 6 needed.
@@ -167,4 +172,5 @@ test or run that covers the fix; "open" means that it has not run yet.
        runs workload (192) and mixed (266). The respin bench run
        ``low_energy`` has low-energy members first, in the middle and
        last, and ``mixed`` and ``ingest`` have one last (signoff-r2;
-       signoff-r4 on respin-8, in RTL and gate simulation).
+       signoff-r4 on respin-8 and, in release 1.0, signoff-r5 and
+       release-r1 on respin-9, in RTL and gate simulation).

@@ -213,8 +213,8 @@ Lesson kept for the next clean run: the respin's checker needs 16 GB, and a
 sign-off up to 10 GB, so a clean run goes with at most one other sign-off
 beside it.
 
-Clean run clean-6 (running when these records were written)
-===========================================================
+Clean run clean-6 (release 1.0)
+===============================
 
 ``make -j4 signoff`` at 3547ba4 in a fresh clone with ``build`` linked to
 an empty folder, from 16:51:21, with nothing else heavy beside it but the
@@ -259,7 +259,46 @@ respin-8's only in the router's time.
 
 ``signoff run signoff/gre.toml --release --out build/release_gre -j 4``
 ran on clean-6's base from 19:56 to 21:04 beside the respin stage and gave
-SIGNOFF PASS (release-2, runs/signoff.rst). The respin's release run was
-to start once the respin's views were written, and the make's own checks
-and sign-offs were still to come when these records were written, so
-clean-6 has no verdict here.
+SIGNOFF PASS (release-2, runs/signoff.rst).
+
+The make was interrupted once. At 21:41, while its first project check
+(the floorplan check of the base's final database) ran, the working
+session ended and every process with it; the respin's first release run
+ended there too. At 22:21 the same command, ``make -j4 signoff``, went on
+at the same commit in the same clone and build folder. Every stage's input
+digest matched, so no stage of either revision was built again (no
+``inputs changed`` line in its log); the continuation ran the model and
+RTL checks, wrote the respin's patched sources again, and then ran every
+project check and both sign-offs in full. It ended at 01:03:23 with exit
+status 0 after 2 h 42 min (15.6 GiB peak resident set). So every stage
+of clean-6 was built once from an empty folder at 3547ba4, and every
+project check and both sign-offs ran in full on that build in the
+continuation (the spare-cell and SLVT checks had passed before the
+interruption too).
+
+The project checks, all passed: spares 1,941 of 96,238 (2.02%), every cell
+within 19.93 um of a full group, the quantizer and result clusters in
+place; SLVT 27 cells (0.03%); the floorplan check on the final databases of
+both revisions; the broken-copy cases; the scan shift through every chain
+of the base and of the respin (130 bits over 1,297 cycles each), and 8
+wrong bits with a flop bypassed; and for the respin::
+
+    change 1: 18 cells, 18 AO22x1
+    change 2: 7 cells, 1 AND2x2, 2 AOI21x1, 1 INVx1, 1 NAND2x1, 2 SDFHx1
+    rewired pins 198, changed nets 78, new nets 24, untouched nets with other wires 0
+    PASS respin: 25 spare cells rewired, no base cell changed, every untouched net keeps its wires
+    PASS xor: 36 layers compared, 11 metal or via layers changed, no other layer differs
+
+with each broken copy failing for its own reason (moved, resized, removed,
+tied and output copies; a gate shape added to the GDS). The XOR's changed
+shapes equal respin-8's: M1 97, V1 327, M2 1,178, V2 2,173, M3 1,581, V3
+1,091, M4 603, V4 199, M5 132, V5 72, M6 34.
+
+The sign-offs, ``--record`` with 8 cores each: gre SIGNOFF PASS with 28
+checks passed (signoff-7, 23:30 to 00:17) and gre_respin SIGNOFF PASS with
+29 checks passed (signoff-r5, 00:17 to 01:03). The respin's release run
+``signoff run signoff/gre_respin.toml --release --out
+build/release_gre_respin -j 4`` ran again from 22:21 to 23:28 beside the
+make and gave SIGNOFF PASS with 30 checks passed (release-r1). Check tables
+and figures are in runs/signoff.rst. With these, clean-6 at 3547ba4 is the
+run of release 1.0.

@@ -428,9 +428,11 @@ estimate.
      - 12,825 (sign-off placement figure)
    * - clean-6
      - 3547ba4
-     - ``make -j4 signoff`` from an empty build folder: base from RTL to
-       GDS and views (final DEF equal to clean-4's); still running at
-       these records
+     - ``make -j4 signoff`` from an empty build folder, exit status 0:
+       both revisions from RTL to GDS and views (final DEF equal to
+       clean-4's), every project check and both sign-offs passed;
+       interrupted once and continued at the same commit, rebuilding
+       nothing; the run of release 1.0
      - +37.06 / +820 (flow extraction)
      - 0
      - +8.75 at FF
@@ -460,6 +462,40 @@ estimate.
      - DRC passes (92 windows), LVS passes
      - 96,238
      - 12,825 (sign-off placement figure)
+   * - signoff-7
+     - clean-6 at 3547ba4
+     - ``signoff run signoff/gre.toml --record -j 8`` inside ``make
+       signoff``: SIGNOFF PASS, 28 passed (``record`` writes)
+     - +37.07 (SS, sign-off extraction); shift mode +0.93 ns
+     - 0
+     - +12.35 at SS, +11.42 at TT, +8.75 at FF
+     - 0
+     - DRC passes (92 windows), LVS passes; routing 0 violations
+     - 96,238
+     - 12,825 (sign-off placement figure)
+   * - signoff-r5
+     - clean-6 at 3547ba4
+     - ``signoff run signoff/gre_respin.toml --record -j 8`` inside
+       ``make signoff``: SIGNOFF PASS, 29 passed (``record`` writes)
+     - +37.06 (SS, sign-off extraction); shift mode +0.93 ns
+     - 0
+     - +12.35 at SS, +11.42 at TT, +8.76 at FF
+     - 0
+     - DRC passes (92 windows), LVS passes; routing 0 violations;
+       ``frozen`` 0 changes
+     - 96,238
+     - 12,825 (sign-off placement figure)
+   * - release-r1
+     - clean-6 at 3547ba4
+     - ``signoff run signoff/gre_respin.toml --release``, 4 cores, 4,002
+       s of checks: SIGNOFF PASS, 30 passed, ``record`` 16 of 16
+     - +37.06 (SS, sign-off extraction)
+     - 0
+     - +8.76 at FF
+     - 0
+     - DRC passes (92 windows), LVS passes
+     - 96,238
+     - 12,825 (sign-off placement figure)
 
 Records: place (place-1 and place-2), rtl_freeze, cts_route (cts-2, grt-2,
 route-1, final-1, and the clock spread by branch), signoff (signoff-1,
@@ -468,4 +504,5 @@ the flow's +17.0 ps report, and signoff-5, signoff-r2 and the release
 runs), clean (clean-1, signoff-4, clean-2, clean-3, clean-4, clean-5 and
 clean-6 with respin-9), respin (respin-1, signoff-r1, respin-2, respin-3,
 the route in rounds of respin-6 and respin-7, and the line-end fix of
-respin-8), and signoff (signoff-6, signoff-r4 and release-2).
+respin-8), and signoff (signoff-6, signoff-r4, release-2, signoff-7,
+signoff-r5, release-r1 and release 1.0).

@@ -26,4 +26,4 @@ gre_respin,power_mw,75.8307
 gre_respin,setup_slack_ns,0.037059
 gre_respin,synth_cells,93942
 gre_respin,timed_endpoints,42699
-gre_respin,wire_length_um,452754
+gre_respin,wire_length_um,452753

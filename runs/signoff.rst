@@ -444,3 +444,115 @@ fakeram views); 452,362 um of wire, 0 router violations; DRC no judged
 marker on 92 of 459 windows; control mutants 85% (17 of 20). ``record``
 compared these with runs/signoff.csv and passed. The figures equal
 signoff-5's and signoff-6's.
+
+Sign-offs of clean-6 (signoff-7, signoff-r5)
+--------------------------------------------
+
+Both ran inside ``make signoff`` of clean-6 at 3547ba4 (runs/clean.rst),
+``--record`` with 8 cores each, one after the other: gre (signoff-7) from
+23:30 to 00:17, gre_respin (signoff-r5) from 00:17 to 01:03. ``make
+signoff`` rebuilds the full reports under ``build/signoff/gre`` and
+``build/signoff/gre_respin``. Each check with its items, as the tool
+printed it:
+
+=============  ==========================  ==========================
+Check          gre (signoff-7)             gre_respin (signoff-r5)
+=============  ==========================  ==========================
+lock           PASS 2 of 2                 PASS 1 of 1
+size           PASS 2 of 2                 PASS 2 of 2
+structure      PASS 7 of 7                 PASS 7 of 7
+design         PASS 14 of 14               PASS 14 of 14
+bench          PASS 14 of 14               PASS 16 of 16
+coverage       PASS 3 of 3                 PASS 3 of 3
+mutants        PASS 2 of 2                 PASS 2 of 2
+crossings      PASS 7 of 7                 PASS 7 of 7
+equiv          PASS 6 of 6                 PASS 6 of 6
+rtl            PASS 7 of 7                 PASS 7 of 7
+gatesim        PASS 20 of 20               PASS 24 of 24
+frozen         N/A, nothing frozen         PASS 7 of 7
+placement      PASS 4 of 4                 PASS 4 of 4
+macros         PASS 11 of 11               PASS 11 of 11
+grid           PASS 7 of 7                 PASS 7 of 7
+lvs            PASS 7 of 7                 PASS 7 of 7
+drc            PASS 3 of 3                 PASS 3 of 3
+routing        PASS 6 of 6                 PASS 6 of 6
+antenna        N/A, no antenna rules       N/A, no antenna rules
+power          PASS 4 of 4                 PASS 4 of 4
+ir             PASS 2 of 2                 PASS 2 of 2
+parasitics     PASS 3 of 3                 PASS 3 of 3
+electrical     PASS 13 of 13               PASS 13 of 13
+slack          PASS 39 of 39               PASS 39 of 39
+corners        PASS 11 of 11               PASS 11 of 11
+clocks         PASS 16 of 16               PASS 16 of 16
+exceptions     PASS 3 of 3                 PASS 3 of 3
+constrained    PASS 19 of 19               PASS 19 of 19
+sdc            PASS 23 of 23               PASS 23 of 23
+goals          PASS 3 of 3                 PASS 3 of 3
+rebuilt        N/A                         N/A
+levels         N/A                         N/A
+faults         N/A                         N/A
+record         N/A, written (--record)     N/A, written (--record)
+verdict        SIGNOFF PASS, 28 passed     SIGNOFF PASS, 29 passed
+=============  ==========================  ==========================
+
+Figures of signoff-7 (gre): setup +37.07 ps at SS (``u_reduce/prod_i[24]``),
++172.2 ps at TT, +246.2 ps at FF, shift +0.93 ns at SS; hold +12.35 ps at
+SS, +11.42 ps at TT, +8.75 ps at FF in both modes; IR drop 0.39% on VDD and
+0.76% on VSS and power 75.83 mW (estimates: typical-only fakeram views);
+452,362 um of wire, 0 violations and 0 opens of 95,564 signal nets; DRC no
+judged marker on 92 of 459 windows; die 45,125 um2 against the goal of
+45,124 to 45,126; mutants 30 of 30, control 17 of 20 (1 proved
+equivalent). Figures of signoff-r5 (gre_respin): setup +37.06 ps at SS,
++173.5 ps at TT, +246.2 ps at FF, shift +0.93 ns; hold +12.35 ps at SS,
++11.42 ps at TT, +8.76 ps at FF in both modes; ``frozen`` 0 changes in each
+of its 7 items; power 75.83 mW; 452,753 um of wire, 0 violations and 0
+opens of 95,587 signal nets; DRC no judged marker on 92 of 459 windows;
+mutants as for gre. ``--record`` wrote 14 figures of each level to
+runs/signoff.csv; only the respin's wire length changed there, from
+452,754 to 452,753 um.
+
+Release run release-r1 (clean-6, 3547ba4)
+-----------------------------------------
+
+``signoff run signoff/gre_respin.toml --release --out
+build/release_gre_respin -j 4`` on clean-6's respin build, in clean-6's
+clone at 3547ba4, from 22:21 to 23:28 (4,002 s of checks), beside the
+make's project checks and the base's sign-off. Each check as the tool
+printed it::
+
+    PASS  lock         1 of 1      PASS  size         2 of 2
+    PASS  structure    7 of 7      PASS  design       14 of 14
+    PASS  coverage     3 of 3      PASS  bench        16 of 16
+    PASS  crossings    7 of 7      PASS  equiv        6 of 6
+    PASS  frozen       7 of 7      PASS  lvs          7 of 7
+    PASS  grid         7 of 7      PASS  placement    4 of 4
+    PASS  electrical   13 of 13    PASS  parasitics   3 of 3
+    PASS  slack        39 of 39    PASS  corners      11 of 11
+    PASS  power        4 of 4      PASS  rtl          7 of 7
+    PASS  macros       11 of 11    PASS  clocks       16 of 16
+    PASS  constrained  19 of 19    PASS  exceptions   3 of 3
+    PASS  sdc          23 of 23    PASS  ir           2 of 2
+    PASS  gatesim      24 of 24    PASS  routing      6 of 6
+    PASS  mutants      2 of 2      PASS  drc          3 of 3
+    PASS  goals        3 of 3      PASS  record       16 of 16
+    N/A   rebuilt, antenna, levels, faults
+    SIGNOFF PASS gre_respin: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Figures equal signoff-r5's: setup +37.06 ps at SS, hold +8.76 ps at FF,
+port registers of clk within 41.4 ps of their mean, power 75.83 mW and IR
+drop 0.76% (estimates), 452,753 um of wire. An earlier start of this run,
+at 21:34, ended with the working session after lock, size, structure,
+design, coverage, bench, crossings and equiv had passed; it has no verdict
+and is not counted.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 3547ba4, tagged ``v1.0``. At that commit one ``make
+-j4 signoff`` from an empty build folder (clean-6, runs/clean.rst) built
+both revisions, passed every project check and gave SIGNOFF PASS on gre
+(signoff-7, 28 checks) and gre_respin (signoff-r5, 29 checks), and
+``signoff run --release`` passed on each revision's build: release-2 on gre
+(29 checks) and release-r1 on gre_respin (30 checks), with ``record``
+16 of 16 in each. Every figure that involves an SRAM rests on the
+typical-only fakeram views and is an estimate.
