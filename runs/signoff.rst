@@ -408,7 +408,7 @@ power 75.83 mW; 452,750 um of wire; routing 0 violations and 0 opens of
 95,587 signal nets; DRC on 92 of 459 windows with no judged marker. Both
 count 17 of 20 control mutants caught, 1 proved equivalent: sign-off 1.6d
 counts the clock-gate mutant that signoff-5 set aside (runs/rtl_freeze.rst).
-Neither is a release run: release 1.0 waits for a clean run.
+Neither is a release run; release 1.0 came from clean-6 (below).
 
 Release run release-2 (clean-6, 3547ba4)
 ----------------------------------------
