@@ -548,7 +548,8 @@ and is not counted.
 Release 1.0
 -----------
 
-Release 1.0 is commit 3547ba4, tagged ``v1.0``. At that commit one ``make
+Release 1.0 is commit 3547ba4 (named by commit; the repository carries
+no tag). At that commit one ``make
 -j4 signoff`` from an empty build folder (clean-6, runs/clean.rst) built
 both revisions, passed every project check and gave SIGNOFF PASS on gre
 (signoff-7, 28 checks) and gre_respin (signoff-r5, 29 checks), and
