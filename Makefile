@@ -1,6 +1,12 @@
 BUILD ?= build/flow
 export BUILD
 
+# A derivative level (flow/variant_NAME.tcl) builds in its own folder from the base's synthesized netlist.
+FLOW_VARIANT ?=
+SYNTH_BUILD ?= $(BUILD)
+export FLOW_VARIANT SYNTH_BUILD
+SYNTH_V := $(SYNTH_BUILD)/1_synth.v
+
 # the installed flow's platform files and the kits
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -22,14 +28,17 @@ export QT_QPA_PLATFORM := offscreen
 YOSYS ?= yosys
 OPENROAD_BASE ?= openroad -no_init -no_splash -exit
 OPENROAD ?= $(OPENROAD_BASE) -threads 4
-OPENROAD_8 ?= $(OPENROAD_BASE) -threads 8
-OPENROAD_12 ?= $(OPENROAD_BASE) -threads 12
+# Stages on 8 or 12 threads take a lock, so that when two levels build side by side only one of them runs at a
+# time and the machine's 15 cores are not oversubscribed.
+CORES_LOCK ?= build/.cores.lock
+OPENROAD_8 ?= flock $(CORES_LOCK) $(OPENROAD_BASE) -threads 8
+OPENROAD_12 ?= flock $(CORES_LOCK) $(OPENROAD_BASE) -threads 12
 SIGNOFF_CORES ?= 8
 
 RTL := $(sort $(wildcard rtl/*.sv))
 # the flow times the functional mode only
 SDC := constraints/gre_func.sdc constraints/gre_common.sdc
-COMMON := flow/settings.tcl flow/lib.tcl
+COMMON := flow/settings.tcl flow/lib.tcl $(if $(FLOW_VARIANT),flow/variant_$(FLOW_VARIANT).tcl)
 
 LOGS := $(BUILD)/logs
 
@@ -65,8 +74,8 @@ endef
 $(BUILD)/1_synth.digest: FORCE
 	$(call digest,$(RTL) flow/synth.tcl flow/settings.tcl)
 
-$(BUILD)/2_floorplan.digest: $(BUILD)/1_synth.v FORCE
-	$(call digest,$(BUILD)/1_synth.v flow/floorplan.tcl $(COMMON))
+$(BUILD)/2_floorplan.digest: $(SYNTH_V) FORCE
+	$(call digest,$(SYNTH_V) flow/floorplan.tcl $(COMMON))
 
 $(BUILD)/3_pdn.digest: $(BUILD)/2_floorplan.odb FORCE
 	$(call digest,$(BUILD)/2_floorplan.odb flow/pdn.tcl $(COMMON))
@@ -84,7 +93,7 @@ $(BUILD)/7_scan.digest: $(BUILD)/6_spares.odb FORCE
 	$(call digest,$(BUILD)/6_spares.odb flow/scan_stitch.tcl $(COMMON))
 
 $(BUILD)/8_cts.digest: $(BUILD)/7_scan.odb FORCE
-	$(call digest,$(BUILD)/7_scan.odb flow/cts.tcl $(SDC) $(COMMON))
+	$(call digest,$(BUILD)/7_scan.odb flow/cts.tcl flow/scan_reorder.tcl $(SDC) $(COMMON))
 
 $(BUILD)/9_grt.digest: $(BUILD)/8_cts.odb FORCE
 	$(call digest,$(BUILD)/8_cts.odb flow/grt.tcl $(SDC) $(COMMON))
@@ -155,8 +164,8 @@ clean:
 # checks of every landing
 SIGNOFF ?= signoff
 
-# ci-function, ci-respin and the flow through placement are independent; .ci/run runs them side by side
-ci: ci-model ci-rtl ci-function ci-flow ci-early ci-respin
+# ci-function, ci-respin and the two flows through placement are independent; .ci/run runs them side by side
+ci: ci-model ci-rtl ci-function ci-flow ci-early ci-respin ci-compact
 
 # the committed cases must be what the generator writes, and each must replay through the model
 ci-model:
@@ -199,16 +208,19 @@ views: $(BUILD)/views/gre_FF.lib
 $(BUILD)/views/gre_FF.lib: $(BUILD)/final.gds flow/views.tcl $(SDC) $(COMMON)
 	$(OPENROAD) flow/views.tcl > $(LOGS)/views.log 2>&1 || (tail -40 $(LOGS)/views.log; exit 1)
 
-# Both revisions from RTL to GDS, every project check and both sign-offs. Each check and sign-off runs even
-# when an earlier one fails, and the target fails if any of them does.
-signoff: ci-model ci-rtl $(BUILD)/final.gds views respin-check-model $(RESPIN_FLOW)/1_synth.v $(RESPIN_FLOW)/final.gds respin-views
+# The three levels from RTL to GDS (the base, its respin and the compact derivative, which builds beside the
+# base), every project check and the three sign-offs. Each check and sign-off runs even when an earlier one
+# fails, and the target fails if any of them does.
+signoff: ci-model ci-rtl $(BUILD)/final.gds views respin-check-model $(RESPIN_FLOW)/1_synth.v $(RESPIN_FLOW)/final.gds respin-views compact-final compact-views
 	status=0; \
 	$(MAKE) check-final || status=1; \
 	$(MAKE) ci-checks || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) -k respin-checks || status=1; \
+	$(MAKE) compact-checks || status=1; \
 	$(SIGNOFF) run signoff/gre.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/gre_respin.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/gre_compact.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	exit $$status
 
 base-signoff: ci-model ci-rtl $(BUILD)/final.gds check-final ci-checks scan-shift views
@@ -310,3 +322,40 @@ respin-signoff: respin-check-model $(RESPIN_FLOW)/1_synth.v $(RESPIN_FLOW)/final
 ci-respin: respin-check-model $(RESPIN_FLOW)/1_synth.v
 	$(SIGNOFF) run signoff/gre_respin.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/respin_function
 	$(SIGNOFF) run signoff/gre_respin.toml --early $(RESPIN_FLOW)/1_synth.v
+
+# gre_compact: the same RTL in the compact outline, in its own build folder from the base's synthesized netlist.
+# Its stages are the base's, run by a second make with the variant's options; it does not read the base's layout.
+COMPACT ?= build/compact
+COMPACT_FLOW := $(COMPACT)/flow
+COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT_FLOW) FLOW_VARIANT=gre_compact SYNTH_BUILD=$(BUILD)
+
+.PHONY: compact-place compact-grt compact-final compact-views compact-checks compact-signoff ci-compact
+
+compact-place: $(BUILD)/1_synth.v
+	+$(COMPACT_MAKE) $(COMPACT_FLOW)/5_place.odb
+
+compact-grt: $(BUILD)/1_synth.v
+	+$(COMPACT_MAKE) $(COMPACT_FLOW)/9_grt.odb
+
+compact-final: $(BUILD)/1_synth.v
+	+$(COMPACT_MAKE) $(COMPACT_FLOW)/final.gds
+
+compact-views: compact-final
+	+$(COMPACT_MAKE) views
+
+# the project checks of the derivative's final database, each with its broken copies
+compact-checks: compact-final
+	status=0; \
+	$(COMPACT_MAKE) check-final || status=1; \
+	$(COMPACT_MAKE) ci-checks || status=1; \
+	$(COMPACT_MAKE) scan-shift || status=1; \
+	exit $$status
+
+compact-signoff: ci-model ci-rtl compact-final compact-views compact-checks
+	$(SIGNOFF) run signoff/gre_compact.toml --record -j $(SIGNOFF_CORES)
+
+# CI: the derivative through global placement with its floorplan check and broken copies, then sign-off's
+# early checks on that database
+ci-compact: $(BUILD)/1_synth.v
+	+$(COMPACT_MAKE) ci-flow
+	$(SIGNOFF) run signoff/gre_compact.toml --early $(COMPACT_FLOW)/5_place.odb

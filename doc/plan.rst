@@ -397,6 +397,85 @@ Power grid
   the macros, and M7 straps as the block's supply pins. Static drop at SS with
   each SRAM at 1.5 mW must stay within 3% per rail.
 
+Compact derivative
+------------------
+
+``gre_compact`` is the released RTL, testbench, constraints and ports in a
+smaller outline for a cost-reduced SoC. Every target of the base stands,
+except that the die-area goal becomes a ceiling of 32,150 um2. Synthesis is
+shared: the derivative's stages start from the base's synthesized netlist
+and build in a folder of their own. The flow takes the outline, macro plan,
+pin pitch, placement density, spare pitch and two clock-tree options from
+``flow/variant_gre_compact.tcl``. Without it every option keeps the base's
+value, so the base's stage outputs are unchanged.
+
+Outline
+  1.6:1 at 65% starting utilization by the base's accounting: the 19,903 um2
+  of synthesized cells and macros need 30,620 um2 of core. On the site and
+  row grid that is 4,096 sites by 512 rows, 221.184 x 138.240 um (65.10%,
+  aspect 1.6000), in a die of 225.504 x 142.560 um (32,148 um2, 28.8% below
+  the base) with the base's 2.16 um margin. The floorplan check holds every
+  database of the derivative to this core and die.
+
+Macros
+  The orientation rules, corner channel pairs and pin edges are the base's.
+  Two upright residual SRAMs span 168 um against the 138.24 um core, so the
+  north and south residuals of each side overlap over 31.1 um of y (north
+  residuals from y = 52.92 um, once on M4 tracks). Over that overlap RES2's
+  pin edge faces RES0's back, and RES3's faces RES1's. The north residuals
+  are therefore moved 10.8 um toward the center, which doubles that channel
+  to 21.6 um and leaves 34.4 um between the north residuals.
+
+  ======  ======  =================  ======  ================
+  Macro   Orient  Core x, y (um)     Macro   Core x, y (um)
+  ======  ======  =================  ======  ================
+  CH0     R180    0.000, 96.120      CH1     212.814, 96.120
+  CH4     R180    19.170, 96.120     CH5     193.644, 96.120
+  CH2     MY      0.000, 0.000       CH3     212.814, 0.000
+  CH6     MY      19.170, 0.000      CH7     193.644, 0.000
+  RES0    R180    76.680, 52.920     RES1    127.764, 52.920
+  RES2    MY      38.340, 0.000      RES3    166.104, 0.000
+  ======  ======  =================  ======  ================
+
+Pins
+  Each edge has 49.8 um free between the corner channel pairs and their
+  halos (y from 46.32 to 96.12 um). The pin script leaves four empty slots
+  between groups, so the 141 ingest pins take 153 slots and the 152 east
+  pins 180. The west edge uses 0.288 um (six M4 tracks, y from 49.3 to
+  93.1 um) and the east edge 0.240 um (five tracks, y from 49.7 to 92.7 um).
+
+Density
+  The placeable area is about 30,580 - 8,427 - 3,000 um2 of halos and
+  channels, about 19,150 um2. About 13,000 um2 of standard cells after the
+  tree, spares and hold buffers give a local density of about 68% (63% at
+  global placement), against 41% in the base. Global placement's target
+  density is set to 0.68. At the base's 0.62, below the rows' fill, the
+  placer would spread the cells uniformly.
+
+Spare cells
+  The spare grid's pitch is derived from the instance count. Groups aim at
+  2% of the final cells, taken as the cells at the spare stage times 1.09
+  (the growth from tree, repair and hold buffers in the base), on half the
+  squares of a checkerboard, with the pitch capped at 13 um for the 20 um
+  reach. The quantizer and result clusters are the base's.
+
+Scan
+  8 chains balanced within one flop, stitched by location after global
+  placement as in the base. After the clock tree and before hold repair each
+  chain is re-ordered within each clock's segment by clock leaf and location,
+  so that a hop joins flops whose clock arrivals differ by less than the SI
+  hold margin of about 10 ps at FF. Chain membership, balance and the lockup
+  latch stay.
+
+Clock tree
+  The tree builder balances the levels of the gated branches against each
+  other (``-balance_levels``). Skew by branch is reported by the clock report
+  of the final database.
+
+Routing layers and power grid
+  The base's rules. Of the 3,524 M7 tracks, 12 strips of 98 tracks repeat
+  every 293 tracks, which reserves 33.4%.
+
 Verification
 ------------
 

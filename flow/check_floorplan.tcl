@@ -6,7 +6,7 @@ set database [file join $build_dir 5_place.odb]
 if {[info exists ::env(CHECK_DB)]} {
     set database $::env(CHECK_DB)
 }
-set netlist [file join $build_dir 1_synth.v]
+set netlist [file join $synth_dir 1_synth.v]
 if {[info exists ::env(CHECK_NETLIST)]} {
     set netlist $::env(CHECK_NETLIST)
 }
@@ -21,11 +21,29 @@ set core [$block getCoreArea]
 puts "check: $database"
 
 # targets
-set target_utilization 46.0
+# Each level's outline is frozen with its RTL (design plan, Floorplan and Compact derivative, both under
+# Outline): core and die in um. A later netlist may not move it.
 set target_aspect 1.6
-# The outline frozen with the RTL (design plan, Outline): core and die in um. A later netlist may not move it.
-set frozen_core {263.088 164.430}
-set frozen_die {267.408 168.750}
+set die_area_limit {}
+set pin_spacing {}
+switch -- $flow_variant {
+    gre {
+        set target_utilization 46.0
+        set frozen_core {263.088 164.430}
+        set frozen_die {267.408 168.750}
+    }
+    gre_compact {
+        set target_utilization 65.0
+        set frozen_core {221.184 138.240}
+        set frozen_die {225.504 142.560}
+        set die_area_limit 32150.0
+        set pin_spacing {west 0.288 east 0.240}
+    }
+    default {
+        puts "Error: no floorplan targets for level $flow_variant"
+        exit 1
+    }
+}
 set target_chains 8
 set allowed_orients {R0 MY MX R180}
 set top_layer M7
@@ -117,6 +135,11 @@ set outline_core [list [um [$core dx]] [um [$core dy]]]
 set outline_die [list [um [$die dx]] [um [$die dy]]]
 result [expr {$outline_core eq [lmap v $frozen_core {format %.3f $v}] && $outline_die eq [lmap v $frozen_die {format %.3f $v}]}] outline \
     "core [join $outline_core { x }] um, die [join $outline_die { x }] um, frozen core [join $frozen_core { x }], die [join $frozen_die { x }]"
+
+if {$die_area_limit ne ""} {
+    set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+    result [expr {$die_area <= $die_area_limit}] die-area [format "%.1f um2, at most %.0f um2" $die_area $die_area_limit]
+}
 
 # settings
 set problems {}
@@ -243,9 +266,16 @@ foreach inst $macros {
     }
 }
 
+set m4 [$tech findLayer M4]
+foreach track [[$block findTrackGrid $m4] getGridY] {
+    set m4_track([expr {2 * $track}]) 1
+}
+
 set problems {}
 set count(west) 0
 set count(east) 0
+set pin_y(west) {}
+set pin_y(east) {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
@@ -269,10 +299,14 @@ foreach bterm [$block getBTerms] {
             }
             if {$side ne $want} {
                 lappend problems "$name on the $side edge, wanted $want"
-            } elseif {[$layer getDirection] ne "HORIZONTAL"} {
+            } elseif {$layer ne $m4} {
                 lappend problems "$name on [$layer getName]"
+            } elseif {![info exists m4_track([expr {[$box yMin] + [$box yMax]}])]} {
+                lappend problems "$name off the M4 tracks at y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]] um"
             } elseif {[$box yMin] < [lindex $edge_span($side) 0] || [$box yMax] > [lindex $edge_span($side) 1]} {
                 lappend problems "$name beside a corner macro"
+            } else {
+                lappend pin_y($side) [list [expr {[$box yMin] + [$box yMax]}] $name]
             }
         }
     }
@@ -280,9 +314,22 @@ foreach bterm [$block getBTerms] {
         incr count($want)
     }
 }
+
+# Pins closer than the edge's pitch crowd the M4 access of their neighbors.
+set spacing_text ""
+foreach {side pitch} $pin_spacing {
+    set centers [lsort -integer -index 0 $pin_y($side)]
+    set limit [expr {2 * round($pitch * $dbu)}]
+    for {set i 1} {$i < [llength $centers]} {incr i} {
+        if {[lindex $centers $i 0] - [lindex $centers $i-1 0] < $limit} {
+            lappend problems "[lindex $centers $i-1 1] and [lindex $centers $i 1] closer than $pitch um"
+        }
+    }
+    append spacing_text ", $side at least $pitch um apart"
+}
 result [expr {[llength $problems] == 0}] pins \
     [expr {[llength $problems] ? [first_few $problems] : "$count(west) west (ing_*, clk_ing, rst_ing_n), $count(east) east\
-     (req_*, res_*, clock, reset, test and scan), on horizontal layers between the corner macros"}]
+     (req_*, res_*, clock, reset, test and scan), on M4 tracks between the corner macros$spacing_text"}]
 
 # Reads every signal wire as points, each with its layer and x.
 proc wire_points {} {

@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 set tree_start [clock seconds]
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets \
-    -apply_ndr none -dont_use_dummy_load
+    -apply_ndr none -dont_use_dummy_load {*}[expr {$cts_balance_levels ? "-balance_levels" : ""}]
 # Long leaf wires get buffers. A gated clock's 141 registers spread over 88 um got one leaf buffer up to
 # 80 um from its sinks, whose clock slew reached 76 ps at TT after routing against the limit of 60.
 repair_clock_nets -max_wire_length 60
@@ -133,6 +133,11 @@ repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
+
+# scan chains re-ordered by clock leaf and location, ahead of hold repair
+if {$scan_reorder} {
+    source [file join [file dirname [info script]] scan_reorder.tcl]
+}
 
 # clock report before repair
 set file [file join $report_dir 8_cts_clock.txt]

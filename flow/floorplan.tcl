@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] lib.tcl]
 
 read_physical
-read_verilog [file join $build_dir 1_synth.v]
+read_verilog [file join $synth_dir 1_synth.v]
 link_design $design
 read_libraries
 
@@ -43,12 +43,13 @@ set site_width [$row_site getWidth]
 set row_height [$row_site getHeight]
 
 # The outline was derived from the synthesis at RTL freeze (design plan, Outline) and is fixed since:
-# 263.088 x 164.430 um of core. The derivation from this synthesis is still printed, for comparison.
+# 263.088 x 164.430 um of core, or a derivative's fp_core (flow/settings.tcl). The derivation from this
+# synthesis is still printed, for comparison.
 set core_target [expr {($cell_area + $macro_area) / $fp_utilization}]
 set derived_width [expr {round(sqrt($core_target * $fp_aspect) * $dbu / $site_width) * $site_width}]
 set derived_height [expr {round(sqrt($core_target / $fp_aspect) * $dbu / $row_height) * $row_height}]
-set core_width [expr {round(263.088 * $dbu)}]
-set core_height [expr {round(164.430 * $dbu)}]
+set core_width [expr {round([lindex $fp_core 0] * $dbu)}]
+set core_height [expr {round([lindex $fp_core 1] * $dbu)}]
 if {$core_width % $site_width != 0 || $core_height % $row_height != 0} {
     puts "Error: the frozen outline is off the site and row grid"
     exit 1
@@ -136,7 +137,7 @@ set pin_channel [to_dbu 10.8]
 set outer_x 0
 set inner_x [site_up [expr {$channel_width + $pin_channel}]]
 set south_residual_x [site_up [expr {$inner_x + $channel_width + $pin_channel}]]
-set north_residual_x [site_up [expr {$south_residual_x + $residual_width + $pin_channel}]]
+set north_residual_x [site_up [expr {$south_residual_x + $residual_width + $pin_channel + [to_dbu $residual_gap_extra]}]]
 
 proc east_x {x width} {
     return [site_down [expr {$::core_width - $x - $width}]]
@@ -266,6 +267,14 @@ proc place_edge_pins {side groups} {
     lassign [[$::block findTrackGrid [$::tech findLayer M4]] getGridY] track_origin next_track
     set track_pitch [expr {$next_track - $track_origin}]
     set spacing [expr {(($high - $low) / $slots / $track_pitch) * $track_pitch}]
+    set pitch [dict get $::pin_pitch $side]
+    if {$pitch ne ""} {
+        set spacing [to_dbu $pitch]
+        if {$spacing % $track_pitch != 0 || ($slots - 1) * $spacing > $high - $low} {
+            error "$side pins: $slots slots at [um $spacing] um are off the M4 tracks or longer than the free edge\
+                   [um $low] to [um $high] um"
+        }
+    }
     set y [expr {($low + $high + ($slots - 1) * $spacing) / 2}]
     set y [expr {$track_origin + (($y - $track_origin) / $track_pitch) * $track_pitch}]
     set half_length [to_dbu 0.12]

@@ -86,3 +86,30 @@ set fp_halo 2.16
 # M1 is left to pin access inside the cells, so global routing starts at M2.
 set route_bottom_layer M2
 set route_top_layer M7
+
+# Options of a derivative level. Each default gives the base; FLOW_VARIANT names a file
+# flow/variant_NAME.tcl that overrides them for a derivative, which has its own build folder.
+#   fp_core            core width and height, um, on the site and row grid
+#   residual_gap_extra um added to the gap between the north and south residual SRAMs of each side
+#   pin_pitch          M4 pin pitch per edge, um; empty spreads the pins over the free edge
+#   place_density      global placement's target density
+#   spare_pitch        spare group grid, um (flow/spares.tcl)
+#   cts_balance_levels 1 balances the clock gates' branches against each other in the tree builder
+#   scan_reorder       1 re-orders the chains after the clock tree, before hold repair (flow/scan_reorder.tcl)
+set flow_variant gre
+set fp_core {263.088 164.430}
+set residual_gap_extra 0.0
+set pin_pitch {west {} east {}}
+set spare_pitch 13.0
+set cts_balance_levels 0
+set scan_reorder 0
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ni {"" gre}} {
+    set flow_variant $::env(FLOW_VARIANT)
+    source [file join $project_dir flow variant_$flow_variant.tcl]
+}
+
+# The synthesized netlist; a derivative reads the base's (SYNTH_BUILD).
+set synth_dir $build_dir
+if {[info exists ::env(SYNTH_BUILD)] && $::env(SYNTH_BUILD) ne ""} {
+    set synth_dir [file normalize $::env(SYNTH_BUILD)]
+}

@@ -10,10 +10,10 @@ proc um {value} {
 }
 
 # Groups stand on the even squares of a checkerboard with spare_pitch squares, so every point of the core is at
-# most one square (Manhattan) from a group. At 13 um that is about 130 groups or 2% of the cells, and it leaves
-# 7 um of the 20 um reach for groups pushed off the macros and for the size of a group.
+# most one square (Manhattan) from a group. At 13 um that is about 130 groups or 2% of the cells in the base's
+# core, and it leaves 7 um of the 20 um reach for groups pushed off the macros and for the size of a group.
+# spare_pitch comes from flow/settings.tcl; "derived" sets it from the instance count below.
 set spare_reach 20.0
-set spare_pitch 13.0
 set group_types {TIELOx1 TIEHIx1 INVx1 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 XNOR2x1 AOI21x1 OAI21x1 AO22x1 SDFHx1}
 
 set clock_net [$block findNet clk]
@@ -227,6 +227,15 @@ foreach inst [$block getInsts] {
 
 # grid groups
 set core [$block getCoreArea]
+# A derived pitch aims at spare_share of the final cells, taken as the cells here times spare_growth (the tree,
+# repair and hold buffers; 88,156 to 96,238 in the base), in groups of every type on half the squares.
+if {$spare_pitch eq "derived"} {
+    set wanted_groups [expr {$spare_share * $logic_cells * $spare_growth / [llength $group_types]}]
+    set core_um2 [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set spare_pitch [expr {min(13.0, sqrt($core_um2 / 2.0 / $wanted_groups))}]
+    puts [format "spares: pitch %.2f um derived from %d cells for %.0f groups (%.1f%% of %.0f cells)" $spare_pitch \
+              $logic_cells $wanted_groups [expr {100 * $spare_share}] [expr {$logic_cells * $spare_growth}]]
+}
 set columns [expr {int(round(double([$core dx]) / $dbu / $spare_pitch))}]
 set grid_rows [expr {int(round(double([$core dy]) / $dbu / $spare_pitch))}]
 set pitch_x [expr {double([$core dx]) / $columns}]
