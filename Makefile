@@ -329,7 +329,7 @@ COMPACT ?= build/compact
 COMPACT_FLOW := $(COMPACT)/flow
 COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT_FLOW) FLOW_VARIANT=gre_compact SYNTH_BUILD=$(BUILD)
 
-.PHONY: compact-place compact-grt compact-final compact-views compact-checks compact-signoff ci-compact
+.PHONY: compact-place compact-grt compact-final compact-views compact-checks compact-signoff ci-compact hold-report
 
 compact-place: $(BUILD)/1_synth.v
 	+$(COMPACT_MAKE) $(COMPACT_FLOW)/5_place.odb
@@ -343,9 +343,14 @@ compact-final: $(BUILD)/1_synth.v
 compact-views: compact-final
 	+$(COMPACT_MAKE) views
 
+# hold buffers by kind and clock arrival by branch after the clock tree
+hold-report: $(BUILD)/8_cts.odb
+	$(OPENROAD) flow/hold_report.tcl > $(LOGS)/hold_report.log 2>&1 || (tail -20 $(LOGS)/hold_report.log; exit 1)
+
 # the project checks of the derivative's final database, each with its broken copies
 compact-checks: compact-final
 	status=0; \
+	$(COMPACT_MAKE) hold-report || status=1; \
 	$(COMPACT_MAKE) check-final || status=1; \
 	$(COMPACT_MAKE) ci-checks || status=1; \
 	$(COMPACT_MAKE) scan-shift || status=1; \

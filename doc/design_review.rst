@@ -174,3 +174,63 @@ test or run that covers the fix; "open" means that it has not run yet.
        last, and ``mixed`` and ``ingest`` have one last (signoff-r2;
        signoff-r4 on respin-8 and, in release 1.0, signoff-r5 and
        release-r1 on respin-9, in RTL and gate simulation).
+
+The plan of the compact derivative ``gre_compact`` (specification, Compact
+derivative) was read the same way and gave D1 to D5. Run names refer to
+runs/compact.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 9 30 28
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The pin script leaves four empty slots between groups, so the 152
+       east pins need 180 slots. At 0.288 um that is 51.6 um against the
+       49.8 um free between the corner channel pairs.
+     - serious
+     - East pins at 0.240 um (five M4 tracks), west pins at 0.288 um; the
+       pin script stops if the pins would not fit.
+     - Floorplan check on compact-3's placed database (pins on their
+       edges, inside the free span, on M4 tracks, no closer than the
+       edge's pitch), and its broken copies with a pin on the wrong edge,
+       beside a corner macro, off its track and crowded, each failing.
+   * - D2
+     - A 13 um spare grid gives 94 groups in the smaller core, about 1.41%
+       of the cells, under the 1.5% floor.
+     - serious
+     - Pitch derived from the instance count (10.56 um, 139 groups,
+       2.25% at the spare stage); the 20 um reach holds.
+     - Spare-cell check on compact-3's final database.
+   * - D3
+     - The SI hold margin at FF (about 10 ps) is below the clock spread
+       inside one gated branch, so most SI hold buffers stay; the rows are
+       69% full at global placement, above the base's density setting,
+       where the placer falls back to uniform density.
+     - moderate
+     - Chains re-ordered after the tree by clock leaf and location,
+       membership and balance kept; placement density 0.74, set from the
+       measured 0.69 minimum.
+     - compact-1r (hold buffers by kind with and without the re-order),
+       compact-3 (hold buffers, clock arrival by branch); global-route
+       overflow of compact-1, compact-2 and compact-3.
+   * - D4
+     - The plan's base section called the residual SRAMs turned, which
+       needs R90 or R270.
+     - moderate
+     - Base section rewritten: upright and staggered, as built.
+     - Floorplan check's orientation rule on every level, and its broken
+       copy with a residual SRAM in R90 on both levels.
+   * - D5
+     - Where the residuals overlap in y, 91 of the 267 pins of each south
+       residual face the north residual's back across one 10.8 um channel.
+     - moderate
+     - North residuals moved 10.8 um toward the center, so the channel is
+       21.6 um wide over the overlap.
+     - Trial route of compact-1 (pin access of every pin), and the
+       markers and unrouted nets at the residual pins in compact-3's
+       detailed route.
