@@ -88,3 +88,68 @@ scan inputs stayed short of slack instead of 200, so 5 ps was kept.
 The released base has 4,306 hold buffers on its final database (4,108 at
 the top and 198 inside modules), about 3,300 of them on scan SI, and a
 project clock report of clk 365 to 481 ps at SS (116 ps).
+
+The full run (compact-3)
+------------------------
+
+compact-3 is ``make`` of the derivative at ce0fb3c with the variant's
+options: density 0.74, the tree with ``-balance_levels``, and the chain
+re-order. The stages up to the stitched database repeat compact-2, and a
+clean clone's ``make ci-compact`` gave the same placed database byte for
+byte.
+
+Spare cells. The derived pitch gives a checkerboard of 21 x 13 squares of
+10.53 x 10.63 um::
+
+    spares: pitch 10.56 um derived from 88065 cells for 137 groups (2.0% of 95991 cells)
+    spare cells 1983 in 139 groups (2 added) and 5 clusters, 2.25% of 88065 standard cells (143 flops)
+    farthest cell from a full group: 17.77 um (Manhattan, to the group's farthest member)
+
+Chains. 8 chains of 1,281 or 1,282 flops and one lockup latch. The
+re-order after the tree rewired 8,961 scan inputs::
+
+    chain    hops   step > 10 ps    short slack      length um
+                    before after   before after   before after
+    total   10240    297       9   2462     240  21894   33614
+
+Hold buffers at the tree, by kind (``flow/hold_report.tcl``), against the
+base's at the same stage (clean-6):
+
+==============  ==============  ============
+Kind            gre (clean-6)   compact-3
+==============  ==============  ============
+scan SI         3,133           286
+flop D          254             207
+SRAM input      0               0
+other           408             562
+total           3,795           1,055
+==============  ==============  ============
+
+Global route added 421 more (the base 211, and 300 at its ECO). Clock arrival
+at SS by branch after the tree, with placement parasitics, in ps:
+
+=================================  ======  =======================
+Branch                             Sinks   min / mean / max
+=================================  ======  =======================
+ungated                            2,369   442.4 / 461.3 / 480.6
+lane 0 pipeline gate               1,429   429.3 / 439.1 / 461.4
+lane 1 pipeline gate               1,429   429.2 / 444.3 / 464.0
+lane 2 pipeline gate               1,429   438.9 / 451.3 / 467.9
+lane 3 pipeline gate               1,429   457.8 / 468.8 / 479.4
+ingest head gate                   141     419.5 / 448.0 / 470.5
+reduction store gate               288     448.5 / 451.7 / 453.2
+SRAM clock pins                    12      286.9 / 316.0 / 350.8
+=================================  ======  =======================
+
+Flops span 419.5 to 480.6 ps (61 ps) against 425.1 to 503.7 ps (79 ps)
+in the base's tree at the same stage; the SRAMs are clocked early on
+purpose, as in the base.
+
+Routing. Global route: 0 overflow, 596,530 um, setup +21.5 ps with
+global-route parasitics. Detailed route in 2,468 s on 12 threads, markers
+by pass 25,334, 5,885, 5,075, 217, 12, 1, 1, 0, with 0 unrouted nets and
+453,953 um of wire (the base: 452,032 um). Pin access completed with no
+pin left without an access point, and no marker remained at the residual
+SRAMs' pins, so the wider channel of D5 routes. The trial route of
+compact-1 had ended its first pass with 24,577 markers (base 23,538) and
+was stopped then, to free the cores for this route.

@@ -496,6 +496,50 @@ estimate.
      - DRC passes (92 windows), LVS passes
      - 96,238
      - 12,825 (sign-off placement figure)
+   * - compact-1
+     - ce0fb3c (trial options)
+     - gre_compact: placement at 0.68 (uniform 0.69), tree without the
+       re-order, global route; trial detailed route stopped after its
+       first pass
+     - +14.0 at global route (flow, placement parasitics)
+     - 0
+     - 4,470 hold buffers at the tree, 507 at global route
+     - 0
+     - first pass 24,577 markers (base 23,538)
+     - 96,931
+     - 13,042
+   * - compact-2
+     - ce0fb3c (trial options)
+     - gre_compact: placement at 0.74, global route of the placed database
+     - no violation at placement (ideal clocks)
+     - 0
+     - not repaired
+     - 0
+     - not routed
+     - 88,065
+     - 13,137 (placer's figure)
+   * - compact-1r
+     - ce0fb3c
+     - gre_compact: the tree on compact-1's stitched database with and
+       without the chain re-order, 4 threads
+     - not judged
+     - not judged
+     - 4,593 hold buffers without, 1,391 with
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - base-1r
+     - ce0fb3c
+     - gre: the tree on clean-6's stitched database with and without the
+       re-order, 4 threads
+     - not judged
+     - not judged
+     - 3,805 hold buffers without, 1,002 with
+     - not routed
+     - not routed
+     - not counted
+     - not counted
 
 Records: place (place-1 and place-2), rtl_freeze, cts_route (cts-2, grt-2,
 route-1, final-1, and the clock spread by branch), signoff (signoff-1,
@@ -505,4 +549,5 @@ runs), clean (clean-1, signoff-4, clean-2, clean-3, clean-4, clean-5 and
 clean-6 with respin-9), respin (respin-1, signoff-r1, respin-2, respin-3,
 the route in rounds of respin-6 and respin-7, and the line-end fix of
 respin-8), and signoff (signoff-6, signoff-r4, release-2, signoff-7,
-signoff-r5, release-r1 and release 1.0).
+signoff-r5, release-r1 and release 1.0), and compact (the derivative's
+runs, compact-1 onward).
