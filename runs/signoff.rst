@@ -557,3 +557,41 @@ both revisions, passed every project check and gave SIGNOFF PASS on gre
 (29 checks) and release-r1 on gre_respin (30 checks), with ``record``
 16 of 16 in each. Every figure that involves an SRAM rests on the
 typical-only fakeram views and is an estimate.
+
+Sign-off of the compact derivative (signoff-c1)
+-----------------------------------------------
+
+``signoff run signoff/gre_compact.toml --record -j 8`` on compact-3's
+final database (runs/compact.rst), at dab63f5 from 09:14 to 09:47, beside
+the derivative's views and project checks and its ``--release`` run. It is
+not a run inside ``make signoff`` from an empty folder. Checks as the tool
+printed them: lock 3 of 3, size 2 of 2, structure 7 of 7, design 14 of 14,
+bench 14 of 14, coverage 3 of 3, mutants 2 of 2 (30 of 30, control 17 of
+20 with 1 proved equivalent, the same three survivors as the base),
+crossings 7 of 7, equiv 6 of 6, rtl 7 of 7, gatesim 20 of 20, placement 4
+of 4, macros 11 of 11, grid 7 of 7, lvs 7 of 7, drc 3 of 3, routing 6 of
+6, power 4 of 4, ir 2 of 2, parasitics 3 of 3, electrical 13 of 13, slack
+39 of 39, corners 11 of 11, clocks 16 of 16, exceptions 3 of 3,
+constrained 19 of 19, sdc 23 of 23, goals 2 of 2; frozen, antenna,
+rebuilt, levels, faults and record N/A::
+
+    SIGNOFF PASS gre_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures: in func mode the worst setup path at SS is ``scan_in[1]`` to
+``u_ingest/beat_data[123]`` (the first flop of chain 1) under the scan
+ports' 1.25 ns bound, +0.28 ps; the worst clk path +45.9 ps
+(``u_reduce/sum_q[37]``, the base +37.07 ps), clk_ing +822.6 ps; +140.0
+ps at TT and +218.4 ps at FF; shift +0.96 ns. Hold +9.70 ps at SS, +17.04
+ps at TT, +8.08 ps at FF (``ing_addr[4]`` to ``u_ingest/beat_addr[4]``) in
+both modes. IR drop 0.67% on VDD and 0.72% on VSS, power 75.90 mW
+(estimates: typical-only fakeram views). 454,208 um of wire, 0 violations
+and 0 opens of 92,760 signal nets. DRC no judged marker on 69 of 345
+windows. Die 32,147.9 um2 against the ceiling of 32,150. Clock pin slew
+47.0 ps at TT, port registers within 16.8 ps of the mean. ``--record``
+wrote its 14 figures to runs/signoff.csv.
+
+The scan-port path has almost no setup margin (the base's flow report gave
++17.0 ps on the same bound). Its cause was not traced. The flow repeats
+exactly at its pinned thread counts, so a clean rebuild should give the
+same figure, but a change to the derivative's placement is to be judged
+against this path first.
