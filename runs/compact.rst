@@ -153,3 +153,51 @@ pin left without an access point, and no marker remained at the residual
 SRAMs' pins, so the wider channel of D5 routes. The trial route of
 compact-1 had ended its first pass with 24,577 markers (base 23,538) and
 was stopped then, to free the cores for this route.
+
+ECO, final database and checks (compact-3)
+------------------------------------------
+
+The ECO stage found 15 nets with a load over 272 ps at FF, split 12 of
+them with 36 buffers and left 3 to repair_design, added 79 hold buffers,
+and routed every signal net again on the kept guides::
+
+    cells added, resized or moved: 118; nets changed: 211
+    wires destroyed: 92538 nets
+    detailed route: 2830 s, 0 markers, 0 unrouted nets
+
+The final stage's report (flow extraction) gave clk +45.86 ps at SS and
+hold +9.38 ps at FF. The final database holds 93,470 standard cells
+(12,799 um2 before fill, 69.4% with the macros over the core) and 1,555
+hold buffers, 400 of them on scan SI (``flow/hold_report.tcl``), against
+4,306 in the base.
+
+The project checks of the final database, each as printed::
+
+    PASS share: 1983 spare cells of 93470 standard cells, 2.12% (at least 1.5%)
+    PASS coverage: farthest cell from a full group 18.36 um (at most 20.0 um), hold10105 at 2.40, 61.70, 0 cells beyond
+    PASS quantizer: 21 AO22 (farthest 7.93 um) and 10 NOR2 or INV (farthest 9.03 um) within 10.0 um of the center of 20 coefficient flops at 113.13, 78.77 (at least 20 and 4)
+    PASS result: 5 spare flops (farthest 4.71 um) within 10.0 um of the center of 36 result flops at 220.27, 54.06 (at least 2)
+    PASS slvt: 27 SL cells of 93470, 0.03% (at most 25.0%)
+    PASS die-area: 32147.9 um2, at most 32150 um2
+    PASS pins: 141 west (ing_*, clk_ing, rst_ing_n), 152 east (req_*, res_*, clock, reset, test and scan), on M4 tracks between the corner macros, west at least 0.288 um apart, east at least 0.240 um apart
+    PASS M7: 12 strips, 1176 of 3524 tracks blocked (33.4%), evenly spaced over the die, no shape inside
+    PASS scan: 8 chains of 1281 to 1282 flops, all 10249 scan flops
+
+and the other floorplan items (utilization, aspect, outline, settings,
+macros, keep-outs, layers, taps) passed as on the placed database. The
+project clock report of the final database, with its SPEF:
+
+=========  ======  ======  =====  =====  =====  ==========
+Clock      Corner  Sinks   Min    Mean   Max    Skew (ps)
+=========  ======  ======  =====  =====  =====  ==========
+clk        SS      8,970   421.1  461.2  500.9  79.9
+clk        FF      8,970   251.6  276.6  314.2  62.6
+clk_ing    SS      1,288   222.5  229.0  235.9  13.4
+=========  ======  ======  =====  =====  =====  ==========
+
+The base's final database gave clk 365.1 to 481.2 ps at SS (116.1 ps) and
+clk_ing 38.1 ps, so balancing the gated branches took a third off the
+skew, at about 20 ps more mean insertion delay.
+
+The sign-off of this database, signoff-c1, is in runs/signoff.rst: SIGNOFF
+PASS with 28 checks.

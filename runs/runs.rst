@@ -540,6 +540,28 @@ estimate.
      - not routed
      - not counted
      - not counted
+   * - compact-3
+     - ce0fb3c (stages), dab63f5 (views, checks)
+     - gre_compact: final database and views, every stage by make
+     - +45.86 clk, +15.1 worst (flow extraction)
+     - 0
+     - +9.38 at FF (flow extraction)
+     - 0
+     - 0 router markers, 0 unrouted nets
+     - 93,470
+     - 12,799
+   * - signoff-c1
+     - compact-3, dab63f5
+     - ``signoff run signoff/gre_compact.toml --record -j 8``: SIGNOFF
+       PASS, 28 passed
+     - +45.9 clk, +0.28 scan-port bound (SS, sign-off extraction); shift
+       +0.96 ns
+     - 0
+     - +9.70 at SS, +17.04 at TT, +8.08 at FF
+     - 0
+     - DRC passes (69 windows), LVS passes; routing 0 violations
+     - 93,470
+     - 12,629 (sign-off placement figure)
 
 Records: place (place-1 and place-2), rtl_freeze, cts_route (cts-2, grt-2,
 route-1, final-1, and the clock spread by branch), signoff (signoff-1,
