@@ -201,3 +201,14 @@ skew, at about 20 ps more mean insertion delay.
 
 The sign-off of this database, signoff-c1, is in runs/signoff.rst: SIGNOFF
 PASS with 28 checks.
+
+The base at the new options
+---------------------------
+
+The options default to the base's values. The three base stages whose
+scripts changed (floorplan, spare cells, clock tree) were run again at
+ce0fb3c on clean-6's input databases, each at its pinned thread count, and
+each wrote a database equal byte for byte to clean-6's (the clock tree
+again with 3,795 hold buffers). The other stages' scripts did not change.
+The base's synthesized netlist, rebuilt in a fresh clone at ce0fb3c, also
+equals clean-6's.
