@@ -562,6 +562,17 @@ estimate.
      - DRC passes (69 windows), LVS passes; routing 0 violations
      - 93,470
      - 12,629 (sign-off placement figure)
+   * - release-c1
+     - compact-3, dab63f5
+     - ``signoff run signoff/gre_compact.toml --release``, 4 cores:
+       SIGNOFF PASS, 29 passed, ``record`` 16 of 16
+     - +45.9 clk, +0.28 scan-port bound (SS, sign-off extraction)
+     - 0
+     - +8.08 at FF
+     - 0
+     - DRC passes (69 windows), LVS passes
+     - 93,470
+     - 12,629 (sign-off placement figure)
 
 Records: place (place-1 and place-2), rtl_freeze, cts_route (cts-2, grt-2,
 route-1, final-1, and the clock spread by branch), signoff (signoff-1,

@@ -595,3 +595,10 @@ The scan-port path has almost no setup margin (the base's flow report gave
 exactly at its pinned thread counts, so a clean rebuild should give the
 same figure, but a change to the derivative's placement is to be judged
 against this path first.
+
+``signoff run signoff/gre_compact.toml --release --out
+build/release_gre_compact -j 4`` ran on the same build from 09:15 to 10:12
+beside signoff-c1 (release-c1) and gave SIGNOFF PASS with 29 checks passed,
+``record`` 16 of 16 among them, and the same figures. It was run in the
+working tree, not after a clean ``make signoff``, so it is not release
+1.1's run.
