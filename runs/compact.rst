@@ -199,8 +199,19 @@ The base's final database gave clk 365.1 to 481.2 ps at SS (116.1 ps) and
 clk_ing 38.1 ps, so balancing the gated branches took a third off the
 skew, at about 20 ps more mean insertion delay.
 
-The sign-off of this database, signoff-c1, is in runs/signoff.rst: SIGNOFF
-PASS with 28 checks.
+The spare-cell and SLVT broken copies failed on their items (1.15% and
+81.03 um with half the grid groups removed, 1 AO22 and 1 spare flop with
+the clusters removed, 48.37% SLVT with cells swapped). The scan shift
+simulation of the final netlist, with the re-ordered chains, passed and
+caught the bypassed flop::
+
+    SCAN SHIFT PASS: 135 bits checked over 1298 cycles
+    bypassed u_rate/sum_9\[10\]$_DFF_P_ in chain 3
+    SCAN SHIFT FAIL: 10 of 135 bits wrong
+
+The sign-off of this database, signoff-c1, and its release run release-c1
+are in runs/signoff.rst: SIGNOFF PASS with 28 checks, and with 29 under
+``--release``.
 
 The base at the new options
 ---------------------------
