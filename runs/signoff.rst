@@ -591,10 +591,32 @@ windows. Die 32,147.9 um2 against the ceiling of 32,150. Clock pin slew
 wrote its 14 figures to runs/signoff.csv.
 
 The scan-port path has almost no setup margin (the base's flow report gave
-+17.0 ps on the same bound). Its cause was not traced. The flow repeats
-exactly at its pinned thread counts, so a clean rebuild should give the
-same figure, but a change to the derivative's placement is to be judged
-against this path first.
++17.0 ps on the same bound). Its cause was traced afterwards from
+release-c1's func report at SS and the final DEF of compact-3, against
+release-2's report of the base:
+
+- Sign-off takes the port's input delay from the clock arrival at a
+  reference flop, here a lane-0 pipeline flop behind its clock gate at
+  462.3 ps (the base's at 439.5 ps). With the 625 ps budget the port's
+  data starts at 1,087.3 ps, and the 1,250 ps bound of the clk to clk_ing
+  crossing, whose capture latency is ignored, leaves 124.8 ps after
+  37.9 ps of setup.
+- ``scan_in[1]`` sits on the east edge (x = 225.384 um) with the other
+  test pins, and the first flop of chain 1, a clk_ing queue flop that the
+  re-order chose by clock leaf and location, sits on the west side at
+  x = 14.256 um, 211 um away. The port buffer takes 22.2 ps, one BUFx12f
+  repeater 38.9 ps and the last wire to the SI pin 57.1 ps (slew
+  173.5 ps): 118.3 ps in all, against 101.5 ps on the base's path, which
+  had a BUFx16f repeater (25.7 ps) on a 267 um wide die.
+
+Of the 41.2 ps between the two levels' margins, 22.8 ps lie in the later
+reference flop and 16.8 ps in the port buffer and the slower repeater. The cures are on the
+derivative's side: the ingest chains' scan inputs on the west edge beside
+the ingest pins, or a stronger repeater on the two paths; neither was
+tried, since either means a new layout from the floorplan. The flow
+repeats exactly at its pinned thread counts, so a clean rebuild should
+give the same figure, but a change to the derivative's placement is to be
+judged against this path first.
 
 ``signoff run signoff/gre_compact.toml --release --out
 build/release_gre_compact -j 4`` ran on the same build from 09:15 to 10:12
