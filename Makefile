@@ -45,7 +45,7 @@ LOGS := $(BUILD)/logs
 RESPIN ?= build/respin
 RESPIN_FLOW := $(RESPIN)/flow
 
-.PHONY: base-signoff all synth floorplan pdn scan place spares stitch cts grt route eco final check-final ci-checks scan-shift views signoff ci ci-function ci-model ci-rtl ci-flow ci-early ci-floorplan-check clean FORCE
+.PHONY: base-signoff all synth floorplan pdn scan place spares stitch cts grt route eco final check-final ci-checks scan-shift views views-check views-check-bad signoff ci ci-function ci-model ci-rtl ci-flow ci-early ci-floorplan-check clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -208,6 +208,18 @@ views: $(BUILD)/views/gre_FF.lib
 $(BUILD)/views/gre_FF.lib: $(BUILD)/final.gds flow/views.tcl $(SDC) $(COMMON)
 	$(OPENROAD) flow/views.tcl > $(LOGS)/views.log 2>&1 || (tail -40 $(LOGS)/views.log; exit 1)
 
+# The timing models against flat timing of the block, port by port at SS, TT and FF (flow/views_check.tcl), for
+# any level's views (BUILD=build/respin/flow, or compact-views-check). It is not part of signoff: the models
+# are optimistic at some ports by more than its tolerance (doc/integration.rst), and it fails on them.
+views-check: views
+	$(OPENROAD) flow/views_check.tcl > $(LOGS)/views_check.log 2>&1 || (tail -30 $(LOGS)/views_check.log; exit 1)
+	tail -30 $(LOGS)/views_check.log
+
+# its broken copy: flat FF timing against the SS model, whose slow clock-to-output hides hold at a level above
+views-check-bad: views
+	! VIEWS_CHECK_CORNERS=FF VIEWS_CHECK_SWAP=FF=SS $(OPENROAD) flow/views_check.tcl > $(LOGS)/views_check_bad.log 2>&1
+	tail -12 $(LOGS)/views_check_bad.log
+
 # The three levels from RTL to GDS (the base, its respin and the compact derivative, which builds beside the
 # base), every project check and the three sign-offs. Each check and sign-off runs even when an earlier one
 # fails, and the target fails if any of them does.
@@ -329,7 +341,7 @@ COMPACT ?= build/compact
 COMPACT_FLOW := $(COMPACT)/flow
 COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT_FLOW) FLOW_VARIANT=gre_compact SYNTH_BUILD=$(BUILD)
 
-.PHONY: compact-place compact-grt compact-final compact-views compact-checks compact-signoff ci-compact hold-report
+.PHONY: compact-place compact-grt compact-final compact-views compact-views-check compact-checks compact-signoff ci-compact hold-report
 
 compact-place: $(BUILD)/1_synth.v
 	+$(COMPACT_MAKE) $(COMPACT_FLOW)/5_place.odb
@@ -342,6 +354,9 @@ compact-final: $(BUILD)/1_synth.v
 
 compact-views: compact-final
 	+$(COMPACT_MAKE) views
+
+compact-views-check: compact-views
+	+$(COMPACT_MAKE) views-check
 
 # hold buffers by kind and clock arrival by branch after the clock tree
 hold-report: $(BUILD)/8_cts.odb

@@ -96,5 +96,56 @@ File                   Contents and what it was checked against
 =====================  ======================================================
 
 The timing models rest on the typical-only fakeram views, so any arc through
-an SRAM is an estimate. The models were not compared with flat timing of a
-level above.
+an SRAM is an estimate.
+
+Timing models against flat timing
+---------------------------------
+
+``make views-check`` (``flow/views_check.tcl``) times the block's ports at
+SS, TT and FF twice, each side of each corner in a session of its own: flat,
+from ``gre.v`` and ``gre.spef``, and through the model, as one cell of
+``gre_CORNER.lib`` in a wrapper with the same ports. Both sides read the
+same constraints: the two clocks at their periods and asynchronous to each
+other, func mode's case analysis, the block's drivers and loads, and zero
+port delays. It compares each port's worst setup and hold slack, and fails
+where the model's slack is more than 5 ps more optimistic than the flat one,
+or where a port is timed on one side only. It was not run against a level
+above.
+
+On release 1.0's views (run views-1, runs/views.rst) the check fails. The
+most optimistic model slacks against flat timing, in ps:
+
+======  =============  =================  ================  ===============
+Corner  Setup, inputs  Setup, outputs     Hold, inputs      Hold, outputs
+======  =============  =================  ================  ===============
+SS      none           61.2 scan_out[7]   11.0 ing_valid    93.7 req_ready
+TT      none           64.2 scan_out[7]   7.2 ing_valid     63.5 req_ready
+FF      none           65.8 scan_out[7]   5.3 ing_valid     47.9 res_valid
+======  =============  =================  ================  ===============
+
+The causes, read from the check's paths and from the source of OpenSTA's
+``write_timing_model``, which writes the models:
+
+- An output has one clock-to-output arc, made from its latest arrival, so a
+  level above reads the latest arrival as the earliest too. Hold on
+  ``req_ready``, ``res_valid``, ``res_data`` and ``ing_ready`` at a level
+  above is optimistic by up to 93.7 ps at SS and 47.9 ps at FF, since their
+  earliest paths are shorter than their latest.
+- An input pin carries its whole net's capacitance as one lumped load, so the
+  driver's delay into it comes out longer than on the real RC net: setup is
+  pessimistic by up to 20.8 ps (``rst_ing_n`` at SS), and hold optimistic by
+  up to 11.0 ps at SS and 5.3 ps at FF (``ing_valid``, the widest fanout).
+- An output's arc is made at no external load, and the load enters only
+  through the port buffer's own table, not through the wire behind it. The
+  scan outputs' buffers sit beside the last flop of each chain, and
+  ``scan_out[7]``'s lies 251 um across the block from its pin (slew 738 ps at
+  the pin at SS), where the 10 fF load adds about 61 ps that the model
+  misses. Setup on the scan outputs is optimistic by up to 65.8 ps; in
+  shift mode at 100 MHz they have a 5 ns output budget, and sign-off's
+  shift setup at SS passed in release-2.
+
+Until the models carry early arcs, a level above should time the block's
+ports flat, from ``gre.v`` and ``gre.spef``, or take each output's earliest
+arrival from the check's ``views/check/flat_CORNER.tsv``: with zero output
+delay, an output's hold slack there is its earliest clock-to-output under the
+characterized load.

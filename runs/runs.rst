@@ -582,5 +582,6 @@ runs), clean (clean-1, signoff-4, clean-2, clean-3, clean-4, clean-5 and
 clean-6 with respin-9), respin (respin-1, signoff-r1, respin-2, respin-3,
 the route in rounds of respin-6 and respin-7, and the line-end fix of
 respin-8), and signoff (signoff-6, signoff-r4, release-2, signoff-7,
-signoff-r5, release-r1 and release 1.0), and compact (the derivative's
-runs, compact-1 onward).
+signoff-r5, release-r1 and release 1.0), compact (the derivative's
+runs, compact-1 onward), and views (the timing models against flat timing,
+views-1 onward).

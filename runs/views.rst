@@ -1,0 +1,68 @@
+Timing models against flat timing
+=================================
+
+``flow/views_check.tcl`` (``make views-check``) compares each port's worst
+setup and hold slack through the hand-off timing model with flat timing of
+the block's netlist and SPEF, at SS, TT and FF, each side in a session of its
+own. It fails where the model is more than 5 ps more optimistic than flat
+timing, or where a port is timed on one side only. doc/integration.rst
+(Timing models against flat timing) gives the causes.
+
+views-1: release 1.0's views
+----------------------------
+
+The check as committed with this record, run on the views of clean-6
+(release 1.0, 3547ba4) with
+``BUILD=<folder with clean-6's views> openroad -threads 2
+flow/views_check.tcl``, 2 threads a session, 6 min 13 s. It fails: 59 port
+slacks at SS, 50 at TT and 47 at FF are optimistic by more than 5 ps, of 496
+compared at each corner. Untimed on both sides are ``scan_in[0]``,
+``scan_in[1]`` and ``scan_out[0]``, whose paths cross between the clocks,
+``test_mode`` and ``scan_en`` under case analysis, and the request bits that
+the netlist leaves unconnected. Excerpt of ``views/check/report.txt``::
+
+    SS (model SS): setup at inputs, most optimistic: none
+    SS (model SS): setup at inputs, most pessimistic 20.78 ps at rst_ing_n (flat 2162.52, model 2141.74)
+    SS (model SS): setup at outputs, most optimistic 61.20 ps at scan_out[7] (flat 507.06, model 568.26)
+    SS (model SS): hold at inputs, most optimistic 11.03 ps at ing_valid (flat -36.83, model -25.80)
+    SS (model SS): hold at outputs, most optimistic 93.71 ps at req_ready (flat 546.39, model 640.10)
+    SS (model SS): hold at outputs, most pessimistic 51.09 ps at scan_out[7] (flat 721.39, model 670.30)
+    TT (model TT): setup at outputs, most optimistic 64.19 ps at scan_out[7] (flat 645.52, model 709.71)
+    TT (model TT): hold at inputs, most optimistic 7.24 ps at ing_valid (flat -36.75, model -29.51)
+    TT (model TT): hold at outputs, most optimistic 63.53 ps at req_ready (flat 403.42, model 466.95)
+    FF (model FF): setup at inputs, most pessimistic 9.13 ps at rst_ing_n (flat 2117.64, model 2108.51)
+    FF (model FF): setup at outputs, most optimistic 65.81 ps at scan_out[7] (flat 723.86, model 789.67)
+    FF (model FF): hold at inputs, most optimistic 5.34 ps at ing_valid (flat -39.16, model -33.82)
+    FF (model FF): hold at outputs, most optimistic 47.85 ps at res_valid (flat 327.67, model 375.52)
+    FF: 496 slacks compared, 47 with the model optimistic by more than 5.0 ps or timed on one side only
+
+At FF the 47 are the hold of 36 ``res_data`` bits, ``req_ready``,
+``res_valid``, ``ing_ready``, one scan output and ``ing_valid``, and the
+setup of six scan outputs.
+
+Paths read on the two sides at SS (``report_checks`` on the same
+constraints):
+
+- ``req_ready``, earliest: flat from ``u_seq/pending_valid`` through one
+  AND2 and the port buffer, 546.4 ps after the clock edge; the model's one
+  arc gives 640.1 ps, its latest path.
+- ``scan_out[7]``, latest: flat from the spare flop ``spare_r12c00_sdfh``
+  (the last of chain 7) through ``scan_out_buffer7`` at (16.2, 160.4) um to
+  the pin at (267.3, 80.9) um: 44.9 fF on the buffer, 231.8 ps of wire and
+  737.9 ps of slew at the pin, 742.9 ps in all; the model gives 681.7 ps.
+
+views-1b: the broken copy
+-------------------------
+
+The same check with ``VIEWS_CHECK_CORNERS=FF VIEWS_CHECK_SWAP=FF=SS``
+(``make views-check-bad``): flat FF timing against the SS model, whose
+clock-to-output is the slow one. It fails with 142 optimistic slacks, and the
+worst hold at the outputs grows from 47.85 ps to 321.97 ps::
+
+    FF (model SS): hold at outputs, most optimistic 321.97 ps at res_valid (flat 327.67, model 649.64)
+    FF (model SS): setup at outputs, most pessimistic 273.67 ps at res_valid (flat 861.16, model 587.49)
+    FF: 496 slacks compared, 142 with the model optimistic by more than 5.0 ps or timed on one side only
+
+The check fails on the release's own views as well, so this copy shows only
+that its figures follow a broken model, not that its verdict separates the
+two.
