@@ -25,15 +25,18 @@ export QT_QPA_PLATFORM := offscreen
 #   synthesis 4 (read_slang), floorplan, power grid, scan swap, placement, spares, scan stitch 4,
 #   clock tree 8, global route 8, detailed route 12, ECO 8 (its extraction 4, its detailed route 12),
 #   final fill and extraction 8, project checks and views 2 to 4, sign-off 8 cores (-j 8)
+# In make signoff the compact derivative builds beside the base at a lower priority (nice 10), so that its
+# stages take the cores that the base's leave idle and never slow the base and its respin, which set the pace.
+# The three sign-offs take a lock, so that only one runs at a time and each writes runs/signoff.csv alone.
 YOSYS ?= yosys
 OPENROAD_BASE ?= openroad -no_init -no_splash -exit
 OPENROAD ?= $(OPENROAD_BASE) -threads 4
-# Stages on 8 or 12 threads take a lock, so that when two levels build side by side only one of them runs at a
-# time and the machine's 15 cores are not oversubscribed.
-CORES_LOCK ?= build/.cores.lock
-OPENROAD_8 ?= flock $(CORES_LOCK) $(OPENROAD_BASE) -threads 8
-OPENROAD_12 ?= flock $(CORES_LOCK) $(OPENROAD_BASE) -threads 12
+OPENROAD_8 ?= $(OPENROAD_BASE) -threads 8
+OPENROAD_12 ?= $(OPENROAD_BASE) -threads 12
 SIGNOFF_CORES ?= 8
+SIGNOFF_LOCK ?= build/.signoff.lock
+COMPACT_NICE ?= nice -n 10
+STATUS := build/status
 
 RTL := $(sort $(wildcard rtl/*.sv))
 # the flow times the functional mode only
@@ -64,11 +67,11 @@ eco: $(BUILD)/11_eco.odb
 final: $(BUILD)/final.gds
 
 # Each stage depends on a digest of its inputs' content, not on their dates. The digest file is rewritten only
-# when the content changes, so a fresh checkout with a warm build folder reruns nothing.
+# when the content changes, so a fresh checkout with a warm build folder reruns nothing. The new digest goes to a
+# file of its own shell's, since two sub-makes may check the same stage at once.
 define digest
 	@mkdir -p $(LOGS) $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
+	@sha256sum $(1) > $@.new.$$$$ && if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "inputs changed: $(@F)"; fi
 endef
 
 $(BUILD)/1_synth.digest: FORCE
@@ -221,19 +224,43 @@ views-check-bad: views
 	tail -12 $(LOGS)/views_check_bad.log
 
 # The three levels from RTL to GDS (the base, its respin and the compact derivative, which builds beside the
-# base), every project check and the three sign-offs. Each check and sign-off runs even when an earlier one
-# fails, and the target fails if any of them does.
-signoff: ci-model ci-rtl $(BUILD)/final.gds views respin-check-model $(RESPIN_FLOW)/1_synth.v $(RESPIN_FLOW)/final.gds respin-views compact-final compact-views
+# base), their views, every project check and the three sign-offs. Each level's checks and sign-off start as
+# soon as that level is built, beside its views and while the others still build; each check and sign-off runs
+# even when an earlier one fails, each level writes its result to build/status, and the target fails if any of
+# them failed. Run it with make -j6.
+signoff: signoff-gre signoff-respin signoff-compact views respin-views compact-views
+	@status=0; \
+	for level in gre gre_respin gre_compact; do \
+	    result=$$(cat $(STATUS)/$$level 2>/dev/null || echo "no result"); \
+	    echo "make signoff: $$level $$result"; \
+	    [ "$$result" = "checks and sign-off passed" ] || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: signoff-gre signoff-respin signoff-compact
+
+signoff-gre: ci-model ci-rtl $(BUILD)/final.gds
+	@mkdir -p $(STATUS); rm -f $(STATUS)/gre
 	status=0; \
 	$(MAKE) check-final || status=1; \
 	$(MAKE) ci-checks || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/gre.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	if [ $$status -eq 0 ]; then echo "checks and sign-off passed"; else echo "failed"; fi > $(STATUS)/gre
+
+signoff-respin: respin-check-model $(RESPIN_FLOW)/1_synth.v $(RESPIN_FLOW)/final.gds
+	@mkdir -p $(STATUS); rm -f $(STATUS)/gre_respin
+	status=0; \
 	$(MAKE) -k respin-checks || status=1; \
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/gre_respin.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	if [ $$status -eq 0 ]; then echo "checks and sign-off passed"; else echo "failed"; fi > $(STATUS)/gre_respin
+
+signoff-compact: ci-model ci-rtl compact-final
+	@mkdir -p $(STATUS); rm -f $(STATUS)/gre_compact
+	status=0; \
 	$(MAKE) compact-checks || status=1; \
-	$(SIGNOFF) run signoff/gre.toml --record -j $(SIGNOFF_CORES) || status=1; \
-	$(SIGNOFF) run signoff/gre_respin.toml --record -j $(SIGNOFF_CORES) || status=1; \
-	$(SIGNOFF) run signoff/gre_compact.toml --record -j $(SIGNOFF_CORES) || status=1; \
-	exit $$status
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/gre_compact.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	if [ $$status -eq 0 ]; then echo "checks and sign-off passed"; else echo "failed"; fi > $(STATUS)/gre_compact
 
 base-signoff: ci-model ci-rtl $(BUILD)/final.gds check-final ci-checks scan-shift views
 	$(SIGNOFF) run signoff/gre.toml --record -j $(SIGNOFF_CORES)
@@ -350,7 +377,7 @@ compact-grt: $(BUILD)/1_synth.v
 	+$(COMPACT_MAKE) $(COMPACT_FLOW)/9_grt.odb
 
 compact-final: $(BUILD)/1_synth.v
-	+$(COMPACT_MAKE) $(COMPACT_FLOW)/final.gds
+	+$(COMPACT_NICE) $(COMPACT_MAKE) $(COMPACT_FLOW)/final.gds
 
 compact-views: compact-final
 	+$(COMPACT_MAKE) views
