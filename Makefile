@@ -27,14 +27,13 @@ export QT_QPA_PLATFORM := offscreen
 #   final fill and extraction 8, project checks and views 2 to 4, sign-off 8 cores (-j 8)
 # In make signoff the compact derivative builds beside the base at a lower priority (nice 10), so that its
 # stages take the cores that the base's leave idle and never slow the base and its respin, which set the pace.
-# The three sign-offs take a lock, so that only one runs at a time and each writes runs/signoff.csv alone.
+# Sign-offs may overlap: --record locks runs/signoff.csv while it rewrites it.
 YOSYS ?= yosys
 OPENROAD_BASE ?= openroad -no_init -no_splash -exit
 OPENROAD ?= $(OPENROAD_BASE) -threads 4
 OPENROAD_8 ?= $(OPENROAD_BASE) -threads 8
 OPENROAD_12 ?= $(OPENROAD_BASE) -threads 12
 SIGNOFF_CORES ?= 8
-SIGNOFF_LOCK ?= build/.signoff.lock
 COMPACT_NICE ?= nice -n 10
 STATUS := build/status
 
@@ -245,21 +244,21 @@ signoff-gre: ci-model ci-rtl $(BUILD)/final.gds
 	$(MAKE) check-final || status=1; \
 	$(MAKE) ci-checks || status=1; \
 	$(MAKE) scan-shift || status=1; \
-	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/gre.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/gre.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	if [ $$status -eq 0 ]; then echo "checks and sign-off passed"; else echo "failed"; fi > $(STATUS)/gre
 
 signoff-respin: respin-check-model $(RESPIN_FLOW)/1_synth.v $(RESPIN_FLOW)/final.gds
 	@mkdir -p $(STATUS); rm -f $(STATUS)/gre_respin
 	status=0; \
 	$(MAKE) -k respin-checks || status=1; \
-	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/gre_respin.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/gre_respin.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	if [ $$status -eq 0 ]; then echo "checks and sign-off passed"; else echo "failed"; fi > $(STATUS)/gre_respin
 
 signoff-compact: ci-model ci-rtl compact-final
 	@mkdir -p $(STATUS); rm -f $(STATUS)/gre_compact
 	status=0; \
 	$(MAKE) compact-checks || status=1; \
-	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/gre_compact.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/gre_compact.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	if [ $$status -eq 0 ]; then echo "checks and sign-off passed"; else echo "failed"; fi > $(STATUS)/gre_compact
 
 base-signoff: ci-model ci-rtl $(BUILD)/final.gds check-final ci-checks scan-shift views
