@@ -28,6 +28,10 @@ export QT_QPA_PLATFORM := offscreen
 # In make signoff the compact derivative builds beside the base at a lower priority (nice 10), so that its
 # stages take the cores that the base's leave idle and never slow the base and its respin, which set the pace.
 # Sign-offs may overlap: --record locks runs/signoff.csv while it rewrites it.
+# Memory: the base's ECO stage peaks at 22 GB, the derivative's detailed route and ECO stage at 14 and 19 GB, a
+# sign-off on 8 cores at about 15 GB and the respin stage at 9 GB. In make signoff, the derivative's detailed
+# route and ECO stage and the sign-offs of the base and the derivative take a memory lock, so that only one of
+# them runs at a time beside the base's stages and the respin's, which never wait for it.
 YOSYS ?= yosys
 OPENROAD_BASE ?= openroad -no_init -no_splash -exit
 OPENROAD ?= $(OPENROAD_BASE) -threads 4
@@ -35,6 +39,9 @@ OPENROAD_8 ?= $(OPENROAD_BASE) -threads 8
 OPENROAD_12 ?= $(OPENROAD_BASE) -threads 12
 SIGNOFF_CORES ?= 8
 COMPACT_NICE ?= nice -n 10
+MEMORY_LOCK_FILE := $(CURDIR)/build/.memory.lock
+# empty for a stage built on its own; make signoff sets it for the derivative's stages
+MEMORY_LOCK ?=
 STATUS := build/status
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -142,10 +149,10 @@ $(BUILD)/9_grt.odb: $(BUILD)/9_grt.digest
 	$(OPENROAD_8) flow/grt.tcl > $(LOGS)/9_grt.log 2>&1 || (tail -40 $(LOGS)/9_grt.log; exit 1)
 
 $(BUILD)/10_route.odb: $(BUILD)/10_route.digest
-	$(OPENROAD_12) flow/drt.tcl > $(LOGS)/10_route.log 2>&1 || (tail -40 $(LOGS)/10_route.log; exit 1)
+	$(MEMORY_LOCK) $(OPENROAD_12) flow/drt.tcl > $(LOGS)/10_route.log 2>&1 || (tail -40 $(LOGS)/10_route.log; exit 1)
 
 $(BUILD)/11_eco.odb: $(BUILD)/11_eco.digest
-	$(OPENROAD_8) flow/eco.tcl > $(LOGS)/11_eco.log 2>&1 || (tail -40 $(LOGS)/11_eco.log; exit 1)
+	$(MEMORY_LOCK) $(OPENROAD_8) flow/eco.tcl > $(LOGS)/11_eco.log 2>&1 || (tail -40 $(LOGS)/11_eco.log; exit 1)
 
 # final.odb, final.def and final.v come with the GDS
 $(BUILD)/final.gds: $(BUILD)/final.digest
@@ -244,7 +251,7 @@ signoff-gre: ci-model ci-rtl $(BUILD)/final.gds
 	$(MAKE) check-final || status=1; \
 	$(MAKE) ci-checks || status=1; \
 	$(MAKE) scan-shift || status=1; \
-	$(SIGNOFF) run signoff/gre.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	flock $(MEMORY_LOCK_FILE) $(SIGNOFF) run signoff/gre.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	if [ $$status -eq 0 ]; then echo "checks and sign-off passed"; else echo "failed"; fi > $(STATUS)/gre
 
 signoff-respin: respin-check-model $(RESPIN_FLOW)/1_synth.v $(RESPIN_FLOW)/final.gds
@@ -258,7 +265,7 @@ signoff-compact: ci-model ci-rtl compact-final
 	@mkdir -p $(STATUS); rm -f $(STATUS)/gre_compact
 	status=0; \
 	$(MAKE) compact-checks || status=1; \
-	$(SIGNOFF) run signoff/gre_compact.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	flock $(MEMORY_LOCK_FILE) $(SIGNOFF) run signoff/gre_compact.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	if [ $$status -eq 0 ]; then echo "checks and sign-off passed"; else echo "failed"; fi > $(STATUS)/gre_compact
 
 base-signoff: ci-model ci-rtl $(BUILD)/final.gds check-final ci-checks scan-shift views
@@ -376,7 +383,8 @@ compact-grt: $(BUILD)/1_synth.v
 	+$(COMPACT_MAKE) $(COMPACT_FLOW)/9_grt.odb
 
 compact-final: $(BUILD)/1_synth.v
-	+$(COMPACT_NICE) $(COMPACT_MAKE) $(COMPACT_FLOW)/final.gds
+	@mkdir -p build
+	+$(COMPACT_NICE) $(COMPACT_MAKE) MEMORY_LOCK="flock $(MEMORY_LOCK_FILE)" $(COMPACT_FLOW)/final.gds
 
 compact-views: compact-final
 	+$(COMPACT_MAKE) views
