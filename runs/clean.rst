@@ -302,3 +302,80 @@ build/release_gre_respin -j 4`` ran again from 22:21 to 23:28 beside the
 make and gave SIGNOFF PASS with 30 checks passed (release-r1). Check tables
 and figures are in runs/signoff.rst. With these, clean-6 at 3547ba4 is the
 run of release 1.0.
+
+Clean run clean-7 (stopped; the schedule of ``make signoff``)
+=============================================================
+
+``make -j4 signoff`` at b99480e in a fresh clone with ``build`` linked to
+an empty folder, from 11:20:49, meant as the run of release 1.1. It was
+stopped at 13:08 and is not a release run.
+
+With that commit's schedule, every stage on 8 or 12 threads took one lock,
+so the two layouts' clock trees, global routes, detailed routes and ECO
+stages ran one after the other, and the checks and the three sign-offs
+ran one after the other at the end. Read from the databases' dates:
+
+- the base's clock tree waited 6 min behind the derivative's (11:51:51 to
+  12:00:18) and ran 12:00:18 to 12:11:12; its global route waited 14 min
+  behind the derivative's and ran 12:24:57 to 12:33:53;
+- the derivative's detailed route took the lock at 12:33:53, and the
+  base's waited behind it.
+
+The base's stages would have waited about 2 hours in all behind the
+derivative's (whose detailed route and ECO stage took 47 and 53 minutes in
+compact-3), and with the respin, the checks and three sign-offs of about
+45 minutes each one after the other, the whole make would have taken about
+9 hours, longer than a working session. The make and the
+derivative's detailed route (34 minutes in) were stopped at 13:08, and the
+schedule changed at 418717f: the derivative builds at nice 10 with no lock
+and each level's checks and sign-off start once that level is built. At
+13:08:16 ``make -j6 signoff`` went on at 418717f in the same clone and
+folder. Every stage through global route matched its input digest and was
+not rebuilt. From there:
+
+=====================  ================  ======================================
+Stage                  Wall clock        Result
+=====================  ================  ======================================
+base detailed route    13:08:30 to       2,476 s, 0 router markers, 0 unrouted
+(12 threads)           13:49:58          nets; database equal byte for byte to
+                                         clean-6's
+base ECO (8 and 12)    to 14:38:15
+base final (8)         to 14:43:05       final DEF equal byte for byte to
+                                         clean-6's (release 1.0)
+derivative detailed    13:08 to          6,017 s at nice 10 beside the base, 0
+route (12, nice 10)    14:49:06          router markers; database equal byte
+                                         for byte to compact-3's
+base checks            14:45 to 15:19    all passed (below)
+base sign-off          15:19 to 16:05    SIGNOFF PASS gre, 28 passed
+(``--record``, 8)
+respin stage (4)       14:47 to 16:02    six rounds of about 10 min each;
+                                         stopped with the make before its
+                                         names and final stages
+derivative ECO         14:49:06 to       killed by the kernel out of memory
+(8 and 12, nice 10)    about 15:29       in its detailed route, at 17.8 GB
+=====================  ================  ======================================
+
+The base's checks passed as in clean-6: spares 1,941 of 96,238 (2.02%),
+every cell within 19.93 um of a full group, the quantizer and result
+clusters in place; SLVT 27 cells (0.03%); the floorplan check on the
+final database; the broken-copy cases; the scan shift of 130 bits over
+1,297 cycles, and 8 wrong bits with a flop bypassed. ``--record`` left
+runs/signoff.csv unchanged.
+
+When the derivative's ECO stage was killed, the respin stage (4.4 and
+4.2 GB in two processes), the base's sign-off and a local CI run at nice
+15 ran beside it. The make then ended with exit status 2 at 16:05:52, once
+its running jobs had ended. A sign-off of the base alone on 8 cores
+(``signoff run signoff/gre.toml -j 8``, outside the make) used up to about
+15.5 GB above the idle machine. From these figures, 77f53dd puts the
+derivative's detailed route and ECO stage and the sign-offs of the base
+and the derivative under one memory lock; the base's stages and the
+respin's never wait for it.
+
+The base's stage times without waits, from synthesis to its final stage,
+come to about 2 h 28 min (synthesis 10, floorplan and grid 4, placement
+14.5, spares and stitch 5, clock tree 11, global route 9, detailed route
+41.5, ECO 48, final 5 minutes). With the respin stage (75 minutes here,
+plus its names and final stages), the respin's checks and its sign-off,
+a full ``make -j6 signoff`` should take about 5 hours, started with
+nothing beside it; this was not run.

@@ -573,13 +573,28 @@ estimate.
      - DRC passes (69 windows), LVS passes
      - 93,470
      - 12,629 (sign-off placement figure)
+   * - clean-7
+     - b99480e, then 418717f
+     - ``make -j4 signoff`` from an empty build folder, stopped at 13:08
+       (the stages on 8 or 12 threads of both layouts waited on one lock);
+       ``make -j6 signoff`` went on at 418717f: base to GDS (routed
+       database and final DEF equal to clean-6's), base checks and SIGNOFF
+       PASS on gre (28 passed); the derivative's route equal to
+       compact-3's; its ECO stage killed out of memory; exit status 2
+     - not read here; the final DEF equals clean-6's (+37.06 / +820)
+     - 0
+     - not read
+     - 0
+     - 0 router markers, 0 unrouted nets
+     - 96,238
+     - 13,026
 
 Records: place (place-1 and place-2), rtl_freeze, cts_route (cts-2, grt-2,
 route-1, final-1, and the clock spread by branch), signoff (signoff-1,
 route-2, eco-1, the sign-off of final-2, eco-2, the sign-off of final-3,
 the flow's +17.0 ps report, and signoff-5, signoff-r2 and the release
 runs), clean (clean-1, signoff-4, clean-2, clean-3, clean-4, clean-5 and
-clean-6 with respin-9), respin (respin-1, signoff-r1, respin-2, respin-3,
+clean-6 with respin-9, clean-7), respin (respin-1, signoff-r1, respin-2, respin-3,
 the route in rounds of respin-6 and respin-7, and the line-end fix of
 respin-8), and signoff (signoff-6, signoff-r4, release-2, signoff-7,
 signoff-r5, release-r1 and release 1.0), compact (the derivative's
