@@ -366,8 +366,9 @@ When the derivative's ECO stage was killed, the respin stage (4.4 and
 4.2 GB in two processes), the base's sign-off and a local CI run at nice
 15 ran beside it. The make then ended with exit status 2 at 16:05:52, once
 its running jobs had ended. A sign-off of the base alone on 8 cores
-(``signoff run signoff/gre.toml -j 8``, outside the make) used up to about
-15.5 GB above the idle machine. From these figures, 77f53dd puts the
+(``signoff run signoff/gre.toml -j 8``, outside the make, sampled every
+10 s) used up to 15.6 GB above the idle machine in its first 10 minutes,
+before a CI run started beside it. From these figures, 77f53dd puts the
 derivative's detailed route and ECO stage and the sign-offs of the base
 and the derivative under one memory lock; the base's stages and the
 respin's never wait for it.
