@@ -368,7 +368,8 @@ When the derivative's ECO stage was killed, the respin stage (4.4 and
 its running jobs had ended. A sign-off of the base alone on 8 cores
 (``signoff run signoff/gre.toml -j 8``, outside the make, sampled every
 10 s) used up to 15.6 GB above the idle machine in its first 10 minutes,
-before a CI run started beside it. From these figures, 77f53dd puts the
+before a CI run started beside it; it ended at 16:46 with SIGNOFF PASS,
+29 passed (``record`` among them, within 2% of runs/signoff.csv). From these figures, 77f53dd puts the
 derivative's detailed route and ECO stage and the sign-offs of the base
 and the derivative under one memory lock; the base's stages and the
 respin's never wait for it.
