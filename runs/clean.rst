@@ -381,3 +381,130 @@ come to about 2 h 28 min (synthesis 10, floorplan and grid 4, placement
 plus its names and final stages), the respin's checks and its sign-off,
 a full ``make -j6 signoff`` should take about 5 hours, started with
 nothing beside it; this was not run.
+
+Clean run clean-8 (release 1.1)
+===============================
+
+``make -j6 signoff`` at 694e412 in a fresh clone with ``build`` linked to
+an empty folder, started at 17:23:29 with nothing else running on the
+machine. The make was not stopped or restarted. One of its jobs was paused
+by hand (below). Stage by stage, read from the databases' dates:
+
+=====================  ================  ======================================
+Stage                  Wall clock        Result
+=====================  ================  ======================================
+synthesis (4)          17:23 to 17:31    93,160 cells
+base floorplan to      to 18:07:17       clock tree 18:00:06, global route
+global route                             18:07:17
+derivative floorplan   to 18:07:25       placement 17:46:52, clock tree
+to global route                          17:57:40
+(nice 10)
+base detailed route    18:07 to          0 router markers; database equal byte
+(12 threads)           18:49:06          for byte to clean-6's
+base ECO (8 and 12)    to 19:42:00       peak 22.3 GB
+base final (8)         to 19:48:29       final DEF equal byte for byte to
+                                         release 1.0's
+derivative detailed    18:07 to          database equal byte for byte to
+route (12, nice 10)    19:47:17          compact-3's
+derivative ECO         19:47 to          peak 18.8 GB; final DEF equal byte
+(8 and 12, nice 10)    20:36:14          for byte to compact-3's
+and final              20:42:46
+respin stage (4)       19:50 to          six rounds; paused from 20:08:13 to
+                       21:23:44          20:39:57 (below)
+respin names, final    to 21:30:07       final DEF equal byte for byte to
+                                         release 1.0's respin
+base checks, views     19:48 to 20:18    all passed
+base sign-off (8)      about 20:39 to    SIGNOFF PASS gre, 28 passed
+                       21:13             (signoff-8)
+derivative views and   20:40 to 21:11    all passed
+checks
+derivative sign-off    21:13 to 21:34    SIGNOFF PASS gre_compact, 28 passed
+(8)                                      (signoff-c2)
+respin checks          21:30 to 21:57    all passed
+respin sign-off (8)    about 21:57 to    SIGNOFF PASS gre_respin, 29 passed
+                       22:28             (signoff-r6)
+=====================  ================  ======================================
+
+The make ended with exit status 0 at 22:28:36, 5 h 5 min after its
+start, and ``build/status`` held ``checks and sign-off passed`` for each of
+the three levels. ``--record`` of the three sign-offs left
+runs/signoff.csv unchanged.
+
+The pause
+---------
+
+A memory sample every 20 s from 20:03 showed, at 20:04:01, 41.7 GB in
+use of 47 GB: the respin's checker session ``eco/held_check.tcl`` at
+18.6 GB, the derivative's ECO stage at 14.8 GB and still growing (its peak
+in clean-8 was 18.8 GB), the respin's stage at 4.3 GB and the base's
+checks. The memory lock of 694e412 covers the derivative's detailed route
+and ECO stage and the sign-offs of the base and the derivative, but not
+the respin's checker sessions, which ``eco/respin.tcl`` starts once per
+round. With the derivative's ECO stage at its peak, the next round's
+checker would have needed about 5 GB more than the machine had. At
+20:08:13, between two checker sessions, ``eco/respin.tcl`` and its scratch
+route ``eco/held_route.tcl`` were paused with SIGSTOP, and a watch on the
+derivative's ECO stage sent SIGCONT when it ended, at 20:39:57. No process
+was killed and no stage was rerun. The respin's rounds have no time-outs
+and its route runs on its pinned thread count, and its final DEF is equal
+byte for byte to release 1.0's, so the pause did not change its result.
+The largest use after the pause was 40.9 GB at 20:59, with a checker
+session beside the base's sign-off. This is listed under Open in the
+README: the make needs the lock on the respin's checker sessions too.
+
+Project checks
+--------------
+
+The base's checks passed as in clean-6: spares 1,941 of 96,238 (2.02%),
+every cell within 19.93 um of a full group, the quantizer and result
+clusters in place; SLVT 27 cells (0.03%); the floorplan check on the final
+database; the broken-copy cases; the scan shift of 130 bits over 1,297
+cycles, and 8 wrong bits with a flop bypassed. The derivative's: spares
+1,983 of 93,470 (2.12%), every cell within 18.36 um of a full group, 21
+AO22 and 10 NOR2 or inverters at the quantizer, 5 spare flops at the
+result register; SLVT 27 of 93,470 (0.03%); the floorplan check with
+chains; its hold-buffer report; the scan shift of 135 bits over 1,298
+cycles, and 10 wrong bits with a flop bypassed. The respin's: ``eco/check_respin.py`` found 25 spare
+cells rewired (change 1: 18 AO22; change 2: NAND2, 2 AOI21, AND2, inverter
+and 2 spare scan flops), 198 rewired pins, 78 changed nets and 24 new
+nets, no base cell changed, and no untouched net with other wires; its
+broken copies (a cell moved, resized or removed, a spare input left tied,
+a base output rewired) fail. The layer XOR found 11 metal or via layers
+changed and no other layer, and its broken copy with a gate shape added
+fails. The scan shift of the respin's netlist passed, 130 bits over 1,297
+cycles.
+
+Final DEFs against release 1.0
+------------------------------
+
+``cmp`` and ``sha256sum`` of the final DEFs in clean-8's build against
+those of clean-6 (the run of release 1.0 at 3547ba4)::
+
+    0029c24bd97c6da2f7ee24b65f8ee7b3c7dfdbf71b8164e8803c487774e1e270  clean-8 flow/final.def
+    0029c24bd97c6da2f7ee24b65f8ee7b3c7dfdbf71b8164e8803c487774e1e270  clean-6 flow/final.def
+    df882cf8e65a0eea92a5bdf5ace3b3b7b53232f4dacd8da47338e6177c271225  clean-8 respin/flow/final.def
+    df882cf8e65a0eea92a5bdf5ace3b3b7b53232f4dacd8da47338e6177c271225  clean-6 respin/flow/final.def
+    4e512e67a5bc285f1ea1a3282bc25b8750861c1afbc99936b1de70e70f683116  clean-8 compact/flow/final.def
+    4e512e67a5bc285f1ea1a3282bc25b8750861c1afbc99936b1de70e70f683116  compact-3 flow/final.def
+
+Both revisions of the base are equal byte for byte to release 1.0's, and
+the derivative's final DEF is equal to compact-3's, whose sign-off and
+release run are signoff-c1 and release-c1.
+
+Release run release-c2
+----------------------
+
+``signoff run signoff/gre_compact.toml --release --out
+build/release_gre_compact -j 4`` in clean-8's clone at 694e412, from a
+script that waited for the derivative's result in the make (``checks and
+sign-off passed`` in ``build/status/gre_compact`` at 21:34:56) and then
+took the make's memory lock. It ran from 21:34:56 to 22:13:19 beside the
+respin's checks and sign-off and ended with exit status 0::
+
+    SIGNOFF PASS gre_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` passed 16 of 16 among them, and its figures equal signoff-c2's
+(runs/signoff.rst). The script chose 4 cores rather than 8 because its
+test for a running respin sign-off matched the make's shell line, which
+names that command, while the respin's checks still ran; this cost time
+only.

@@ -589,14 +589,78 @@ estimate.
      - 96,238
      - 13,026
 
+   * - clean-8
+     - 694e412
+     - ``make -j6 signoff`` from an empty build folder, not stopped or
+       restarted (the respin stage paused by hand for 32 min): the three
+       levels to GDS and views, every project check passed, SIGNOFF PASS
+       on each; final DEFs of gre and gre_respin equal release 1.0's, the
+       derivative's equal to compact-3's; exit status 0
+     - +37.07 (signoff-8); derivative +0.28 (signoff-c2)
+     - 0
+     - +8.75 at FF; derivative +8.08 at FF
+     - 0
+     - 0 router markers, 0 unrouted nets, on both layouts
+     - 96,238; derivative 93,470
+     - 12,825; derivative 12,629 (sign-off placement figures)
+   * - signoff-8
+     - clean-8 at 694e412
+     - ``signoff run signoff/gre.toml --record -j 8`` inside ``make
+       signoff``: SIGNOFF PASS, 28 passed (``record`` writes; the file
+       unchanged)
+     - +37.07 (SS, sign-off extraction); shift mode +0.93 ns
+     - 0
+     - +12.35 at SS, +11.42 at TT, +8.75 at FF
+     - 0
+     - DRC passes (92 windows), LVS passes; routing 0 violations
+     - 96,238
+     - 12,825 (sign-off placement figure)
+   * - signoff-c2
+     - clean-8 at 694e412
+     - ``signoff run signoff/gre_compact.toml --record -j 8`` inside
+       ``make signoff``: SIGNOFF PASS, 28 passed (``record`` writes; the
+       file unchanged)
+     - +45.9 clk, +0.28 scan-port bound (SS, sign-off extraction); shift
+       mode +0.96 ns
+     - 0
+     - +9.70 at SS, +17.04 at TT, +8.08 at FF
+     - 0
+     - DRC passes (69 windows), LVS passes; routing 0 violations
+     - 93,470
+     - 12,629 (sign-off placement figure)
+   * - signoff-r6
+     - clean-8 at 694e412
+     - ``signoff run signoff/gre_respin.toml --record -j 8`` inside
+       ``make signoff``: SIGNOFF PASS, 29 passed (``record`` writes; the
+       file unchanged)
+     - +37.06 (SS, sign-off extraction); shift mode +0.93 ns
+     - 0
+     - +12.35 at SS, +11.42 at TT, +8.76 at FF
+     - 0
+     - DRC passes, LVS passes; routing 0 violations; ``frozen`` 0 changes
+     - 96,238
+     - 12,825 (sign-off placement figure)
+   * - release-c2
+     - clean-8 at 694e412
+     - ``signoff run signoff/gre_compact.toml --release``, 4 cores, from
+       21:34:56 to 22:13:19: SIGNOFF PASS, 29 passed, ``record`` 16 of 16
+     - +45.9 clk, +0.28 scan-port bound (SS, sign-off extraction)
+     - 0
+     - +8.08 at FF
+     - 0
+     - DRC passes (69 windows), LVS passes
+     - 93,470
+     - 12,629 (sign-off placement figure)
+
 Records: place (place-1 and place-2), rtl_freeze, cts_route (cts-2, grt-2,
 route-1, final-1, and the clock spread by branch), signoff (signoff-1,
 route-2, eco-1, the sign-off of final-2, eco-2, the sign-off of final-3,
 the flow's +17.0 ps report, and signoff-5, signoff-r2 and the release
 runs), clean (clean-1, signoff-4, clean-2, clean-3, clean-4, clean-5 and
-clean-6 with respin-9, clean-7), respin (respin-1, signoff-r1, respin-2, respin-3,
+clean-6 with respin-9, clean-7, clean-8), respin (respin-1, signoff-r1, respin-2, respin-3,
 the route in rounds of respin-6 and respin-7, and the line-end fix of
 respin-8), and signoff (signoff-6, signoff-r4, release-2, signoff-7,
-signoff-r5, release-r1 and release 1.0), compact (the derivative's
+signoff-r5, release-r1 and release 1.0, and signoff-8, signoff-c2,
+signoff-r6, release-c2 and release 1.1), compact (the derivative's
 runs, compact-1 onward), and views (the timing models against flat timing,
 views-1 onward).

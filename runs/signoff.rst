@@ -624,3 +624,116 @@ beside signoff-c1 (release-c1) and gave SIGNOFF PASS with 29 checks passed,
 ``record`` 16 of 16 among them, and the same figures. It was run in the
 working tree, not after a clean ``make signoff``, so it is not release
 1.1's run.
+
+Sign-offs of clean-8 (signoff-8, signoff-c2, signoff-r6)
+--------------------------------------------------------
+
+All three ran inside ``make -j6 signoff`` of clean-8 at 694e412
+(runs/clean.rst), ``--record`` with 8 cores each. The base's and the
+derivative's took the make's memory lock one after the other: gre
+(signoff-8) from about 20:39 to 21:13, gre_compact (signoff-c2) from 21:13
+to 21:34. gre_respin (signoff-r6) took no lock and ran from about 21:57 to
+22:28, beside the derivative's release run. Each check with its
+items, as the tool printed it:
+
+=============  ==================  ==================  ==================
+Check          gre (signoff-8)     gre_compact         gre_respin
+                                   (signoff-c2)        (signoff-r6)
+=============  ==================  ==================  ==================
+lock           PASS 3 of 3         PASS 3 of 3         PASS 2 of 2
+size           PASS 2 of 2         PASS 2 of 2         PASS 2 of 2
+structure      PASS 7 of 7         PASS 7 of 7         PASS 7 of 7
+design         PASS 14 of 14       PASS 14 of 14       PASS 14 of 14
+bench          PASS 14 of 14       PASS 14 of 14       PASS 16 of 16
+coverage       PASS 3 of 3         PASS 3 of 3         PASS 3 of 3
+mutants        PASS 2 of 2         PASS 2 of 2         PASS 2 of 2
+crossings      PASS 7 of 7         PASS 7 of 7         PASS 7 of 7
+equiv          PASS 6 of 6         PASS 6 of 6         PASS 6 of 6
+rtl            PASS 7 of 7         PASS 7 of 7         PASS 7 of 7
+gatesim        PASS 20 of 20       PASS 20 of 20       PASS 24 of 24
+frozen         N/A                 N/A                 PASS 7 of 7
+placement      PASS 4 of 4         PASS 4 of 4         PASS 4 of 4
+macros         PASS 11 of 11       PASS 11 of 11       PASS 11 of 11
+grid           PASS 7 of 7         PASS 7 of 7         PASS 7 of 7
+lvs            PASS 7 of 7         PASS 7 of 7         PASS 7 of 7
+drc            PASS 3 of 3         PASS 3 of 3         PASS 3 of 3
+routing        PASS 6 of 6         PASS 6 of 6         PASS 6 of 6
+antenna        N/A                 N/A                 N/A
+power          PASS 4 of 4         PASS 4 of 4         PASS 4 of 4
+ir             PASS 2 of 2         PASS 2 of 2         PASS 2 of 2
+parasitics     PASS 3 of 3         PASS 3 of 3         PASS 3 of 3
+electrical     PASS 13 of 13       PASS 13 of 13       PASS 13 of 13
+slack          PASS 39 of 39       PASS 39 of 39       PASS 39 of 39
+corners        PASS 11 of 11       PASS 11 of 11       PASS 11 of 11
+clocks         PASS 16 of 16       PASS 16 of 16       PASS 16 of 16
+exceptions     PASS 3 of 3         PASS 3 of 3         PASS 3 of 3
+constrained    PASS 19 of 19       PASS 19 of 19       PASS 19 of 19
+sdc            PASS 23 of 23       PASS 23 of 23       PASS 23 of 23
+goals          PASS 3 of 3         PASS 2 of 2         PASS 3 of 3
+rebuilt        N/A                 N/A                 N/A
+levels         N/A                 N/A                 N/A
+faults         N/A                 N/A                 N/A
+record         N/A, written        N/A, written        N/A, written
+verdict        SIGNOFF PASS, 28    SIGNOFF PASS, 28    SIGNOFF PASS, 29
+               passed              passed              passed
+=============  ==================  ==================  ==================
+
+signoff-8's figures equal signoff-7's: setup +37.07 ps at SS
+(``u_reduce/prod_i[24]``), +172.2 ps at TT, +246.2 ps at FF, shift +0.93
+ns; hold +12.35 ps at SS, +11.42 ps at TT, +8.75 ps at FF; power 75.83 mW
+(estimate: typical-only fakeram views); 452,362 um of wire; die 45,125 um2.
+signoff-c2's equal signoff-c1's: the scan-port bound +0.28 ps
+(``scan_in[1]`` to ``u_ingest/beat_data[123]``), +140.0 ps at TT and
++218.4 ps at FF, shift +0.96 ns; hold +9.70 ps at SS, +17.04 ps at TT,
++8.08 ps at FF (``ing_addr[4]``); power 75.90 mW (estimate); 454,208 um of
+wire; die 32,148 um2. signoff-r6's equal
+signoff-r5's: setup +37.06 ps at SS, +173.5 ps at TT, +246.2 ps at FF,
+shift +0.93 ns; hold +12.35 ps at SS, +11.42 ps at TT, +8.76 ps at FF;
+``frozen`` 0 changes in each of its 7 items; power 75.83 mW (estimate);
+452,753 um of wire. ``--record`` of the three left runs/signoff.csv
+unchanged.
+
+Release run release-c2 (clean-8, 694e412)
+-----------------------------------------
+
+``signoff run signoff/gre_compact.toml --release --out
+build/release_gre_compact -j 4`` on clean-8's derivative build, in
+clean-8's clone at 694e412, from 21:34:56 to 22:13:19, under the make's
+memory lock and beside the respin's checks and sign-off. Each check as the
+tool printed it::
+
+    PASS  lock         3 of 3      PASS  size         2 of 2
+    PASS  structure    7 of 7      PASS  design       14 of 14
+    PASS  coverage     3 of 3      PASS  bench        14 of 14
+    PASS  crossings    7 of 7      PASS  equiv        6 of 6
+    PASS  placement    4 of 4      PASS  lvs          7 of 7
+    PASS  grid         7 of 7      PASS  macros       11 of 11
+    PASS  electrical   13 of 13    PASS  parasitics   3 of 3
+    PASS  slack        39 of 39    PASS  corners      11 of 11
+    PASS  power        4 of 4      PASS  rtl          7 of 7
+    PASS  clocks       16 of 16    PASS  exceptions   3 of 3
+    PASS  constrained  19 of 19    PASS  sdc          23 of 23
+    PASS  ir           2 of 2      PASS  gatesim      20 of 20
+    PASS  routing      6 of 6      PASS  mutants      2 of 2
+    PASS  drc          3 of 3      PASS  goals        2 of 2
+    PASS  record       16 of 16
+    N/A   rebuilt, frozen, antenna, levels, faults
+    SIGNOFF PASS gre_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures equal signoff-c2's: the scan-port bound +0.28 ps at SS, hold
++8.08 ps at FF, power 75.90 mW (estimate), 454,208 um of wire
+die 32,148 um2.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 694e412 (named by commit; the repository carries no
+tag). At that commit one ``make -j6 signoff`` from an empty build folder
+(clean-8, runs/clean.rst) built gre, gre_respin and gre_compact, passed
+every project check of each level and gave SIGNOFF PASS on each
+(signoff-8, signoff-r6 and signoff-c2), and ``signoff run --release``
+passed on gre_compact (release-c2). The final DEFs of gre and gre_respin
+are equal byte for byte to release 1.0's. The make was not stopped or
+restarted; its respin stage was paused by hand for 32 minutes to keep the
+machine's memory (runs/clean.rst). Every figure that involves an SRAM
+rests on the typical-only fakeram views and is an estimate.
