@@ -1,7 +1,8 @@
 # Compares the hand-off timing models with flat timing of the block, one corner at a time.
 #
 # Each corner is judged in two sessions of its own: "flat" reads the final netlist and its SPEF with only that
-# corner's libraries, and "model" reads a wrapper that holds the block as one cell of gre_CORNER.lib. Both read
+# corner's libraries, and "model" reads a wrapper that holds the block as one cell of its timing models,
+# gre_CORNER.lib for max and gre_CORNER_early.lib for min analysis. Both read
 # the same constraints (written here): the two clocks at their periods, func mode's case analysis, the drivers
 # and loads of the block's constraints, zero port delays, and the two clocks asynchronous, so that only
 # same-clock paths between a port and a register are timed. For every port the worst setup and hold slack of
@@ -43,7 +44,8 @@ if {[info exists ::env(VIEWS_CHECK_SIDE)]} {
         read_spef [file join $view_dir $design.spef]
     } else {
         read_lef [file join $view_dir $design.lef]
-        read_liberty -corner $corner [file join $view_dir ${design}_$model_corner.lib]
+        read_liberty -corner $corner -max [file join $view_dir ${design}_$model_corner.lib]
+        read_liberty -corner $corner -min [file join $view_dir ${design}_${model_corner}_early.lib]
         read_verilog [file join $check_dir wrapper.v]
         link_design ${design}_top
     }
@@ -162,8 +164,10 @@ foreach corner $corners {
     if {[dict exists $swaps $corner]} {
         set model_corner [dict get $swaps $corner]
     }
-    if {![file exists [file join $view_dir ${design}_$model_corner.lib]]} {
-        fail "no [file join $view_dir ${design}_$model_corner.lib]"
+    foreach suffix {{} _early} {
+        if {![file exists [file join $view_dir ${design}_$model_corner$suffix.lib]]} {
+            fail "no [file join $view_dir ${design}_$model_corner$suffix.lib]"
+        }
     }
     foreach side {flat model} {
         set ::env(VIEWS_CHECK_SIDE) $side
