@@ -24,14 +24,11 @@ export QT_QPA_PLATFORM := offscreen
 # here repeat those counts and must stay equal to them:
 #   synthesis 4 (read_slang), floorplan, power grid, scan swap, placement, spares, scan stitch 4,
 #   clock tree 8, global route 8, detailed route 12, ECO 8 (its extraction 4, its detailed route 12),
-#   final fill and extraction 8, project checks and views 2 to 4, sign-off 8 cores (-j 8)
+#   final fill and extraction 8, project checks and views 2 to 4 (the timing models' sweep 1, four sessions at a
+#   time), sign-off 8 cores (-j 8)
 # In make signoff the compact derivative builds beside the base at a lower priority (nice 10), so that its
 # stages take the cores that the base's leave idle and never slow the base and its respin, which set the pace.
 # Sign-offs may overlap: --record locks runs/signoff.csv while it rewrites it.
-# Memory: the base's ECO stage peaks at 22 GB, the derivative's detailed route and ECO stage at 14 and 19 GB, a
-# sign-off on 8 cores at about 15 GB and the respin stage at 9 GB. In make signoff, the derivative's detailed
-# route and ECO stage and the sign-offs of the base and the derivative take a memory lock, so that only one of
-# them runs at a time beside the base's stages and the respin's, which never wait for it.
 YOSYS ?= yosys
 OPENROAD_BASE ?= openroad -no_init -no_splash -exit
 OPENROAD ?= $(OPENROAD_BASE) -threads 4
@@ -39,9 +36,16 @@ OPENROAD_8 ?= $(OPENROAD_BASE) -threads 8
 OPENROAD_12 ?= $(OPENROAD_BASE) -threads 12
 SIGNOFF_CORES ?= 8
 COMPACT_NICE ?= nice -n 10
-MEMORY_LOCK_FILE := $(CURDIR)/build/.memory.lock
-# empty for a stage built on its own; make signoff sets it for the derivative's stages
-MEMORY_LOCK ?=
+
+# Memory: every session that can take more than a few GB holds its peak from a pool (flow/memory.py), and waits in
+# the order of asking until the pool has room. The pool leaves about 6 GB of the 47 GB machine to the smaller
+# sessions. Peaks measured in clean-8, with some margin: detailed route 17.5 GB on the base and 15 on the
+# derivative, the ECO stage 23.5 and 20, the respin stage 24.5 with its checker sessions (18.6 each) inside it,
+# a sign-off on 8 cores 16, the views 10 and the final stage 5.
+MEMORY_POOL_GB ?= 41
+MEMORY = python3 flow/memory.py run --state $(CURDIR)/build/.memory --pool $(MEMORY_POOL_GB)
+ROUTE_GB ?= 17.5
+ECO_GB ?= 23.5
 STATUS := build/status
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -149,14 +153,14 @@ $(BUILD)/9_grt.odb: $(BUILD)/9_grt.digest
 	$(OPENROAD_8) flow/grt.tcl > $(LOGS)/9_grt.log 2>&1 || (tail -40 $(LOGS)/9_grt.log; exit 1)
 
 $(BUILD)/10_route.odb: $(BUILD)/10_route.digest
-	$(MEMORY_LOCK) $(OPENROAD_12) flow/drt.tcl > $(LOGS)/10_route.log 2>&1 || (tail -40 $(LOGS)/10_route.log; exit 1)
+	$(MEMORY) $(ROUTE_GB) -- $(OPENROAD_12) flow/drt.tcl > $(LOGS)/10_route.log 2>&1 || (tail -40 $(LOGS)/10_route.log; exit 1)
 
 $(BUILD)/11_eco.odb: $(BUILD)/11_eco.digest
-	$(MEMORY_LOCK) $(OPENROAD_8) flow/eco.tcl > $(LOGS)/11_eco.log 2>&1 || (tail -40 $(LOGS)/11_eco.log; exit 1)
+	$(MEMORY) $(ECO_GB) -- $(OPENROAD_8) flow/eco.tcl > $(LOGS)/11_eco.log 2>&1 || (tail -40 $(LOGS)/11_eco.log; exit 1)
 
 # final.odb, final.def and final.v come with the GDS
 $(BUILD)/final.gds: $(BUILD)/final.digest
-	$(OPENROAD_8) flow/final.tcl > $(LOGS)/final.log 2>&1 || (tail -40 $(LOGS)/final.log; exit 1)
+	$(MEMORY) 5 -- $(OPENROAD_8) flow/final.tcl > $(LOGS)/final.log 2>&1 || (tail -40 $(LOGS)/final.log; exit 1)
 
 # The placement stage itself stops on unconstrained endpoints, unmatched SDC names, illegal macros and
 # unconnected supplies. The floorplan check then runs on the placed database, whose chains are not stitched yet.
@@ -214,36 +218,75 @@ scan-shift: $(BUILD)/final.gds
 # hand-off views: LEF, Liberty per corner, netlist, SDC and SPEF
 views: $(BUILD)/views/gre_FF.lib
 
-$(BUILD)/views/gre_FF.lib: $(BUILD)/final.gds flow/views.tcl $(SDC) $(COMMON)
-	$(OPENROAD) flow/views.tcl > $(LOGS)/views.log 2>&1 || (tail -40 $(LOGS)/views.log; exit 1)
+$(BUILD)/views/gre_FF.lib: $(BUILD)/final.gds flow/views.tcl flow/views_lib.py $(SDC) $(COMMON)
+	$(MEMORY) 10 -- $(OPENROAD) flow/views.tcl > $(LOGS)/views.log 2>&1 || (tail -40 $(LOGS)/views.log; exit 1)
 
 # The timing models against flat timing of the block, port by port at SS, TT and FF (flow/views_check.tcl), for
-# any level's views (BUILD=build/respin/flow, or compact-views-check). It is not part of signoff: the models
-# are optimistic at some ports by more than its tolerance (doc/integration.rst), and it fails on them.
+# any level's views (BUILD=build/respin/flow, or compact-views-check).
 views-check: views
-	$(OPENROAD) flow/views_check.tcl > $(LOGS)/views_check.log 2>&1 || (tail -30 $(LOGS)/views_check.log; exit 1)
-	tail -30 $(LOGS)/views_check.log
+	$(call check_views,$(BUILD))
 
 # its broken copy: flat FF timing against the SS model, whose slow clock-to-output hides hold at a level above
 views-check-bad: views
-	! VIEWS_CHECK_CORNERS=FF VIEWS_CHECK_SWAP=FF=SS $(OPENROAD) flow/views_check.tcl > $(LOGS)/views_check_bad.log 2>&1
-	tail -12 $(LOGS)/views_check_bad.log
+	$(call check_views_bad,$(BUILD))
+
+define check_views
+	BUILD=$(1) $(OPENROAD) flow/views_check.tcl > $(1)/logs/views_check.log 2>&1 || (tail -30 $(1)/logs/views_check.log; exit 1)
+	tail -30 $(1)/logs/views_check.log
+endef
+
+define check_views_bad
+	! BUILD=$(1) VIEWS_CHECK_CORNERS=FF VIEWS_CHECK_SWAP=FF=SS $(OPENROAD) flow/views_check.tcl > $(1)/logs/views_check_bad.log 2>&1
+	tail -12 $(1)/logs/views_check_bad.log
+endef
 
 # The three levels from RTL to GDS (the base, its respin and the compact derivative, which builds beside the
 # base), their views, every project check and the three sign-offs. Each level's checks and sign-off start as
 # soon as that level is built, beside its views and while the others still build; each check and sign-off runs
-# even when an earlier one fails, each level writes its result to build/status, and the target fails if any of
-# them failed. Run it with make -j6.
-signoff: signoff-gre signoff-respin signoff-compact views respin-views compact-views
+# even when an earlier one fails, each level writes its results to build/status, and the target fails if any of
+# them failed. The machine's memory in use is sampled into build/memory.log, and its peak is given at the end.
+# Run it with make -j6.
+signoff:
+	@mkdir -p $(STATUS); rm -f build/memory.log
+	@python3 flow/memory.py sample build/memory.log & sampler=$$!; \
+	$(MAKE) COMPACT_AFTER=$(RESPIN_FLOW)/respin_eco.odb signoff-levels; status=$$?; \
+	kill $$sampler; wait $$sampler; \
+	python3 flow/memory.py peak build/memory.log | tee $(STATUS)/memory || status=1; \
+	exit $$status
+
+signoff-levels: signoff-gre signoff-respin signoff-compact views-gre views-respin views-compact
 	@status=0; \
 	for level in gre gre_respin gre_compact; do \
-	    result=$$(cat $(STATUS)/$$level 2>/dev/null || echo "no result"); \
-	    echo "make signoff: $$level $$result"; \
-	    [ "$$result" = "checks and sign-off passed" ] || status=1; \
+	    for part in "" _views; do \
+	        result=$$(cat $(STATUS)/$$level$$part 2>/dev/null || echo "no result"); \
+	        echo "make signoff: $$level$$part $$result"; \
+	        [ "$$result" = "checks and sign-off passed" ] || [ "$$result" = "views checked" ] || status=1; \
+	    done; \
 	done; \
 	exit $$status
 
-.PHONY: signoff-gre signoff-respin signoff-compact
+.PHONY: signoff-levels signoff-gre signoff-respin signoff-compact views-gre views-respin views-compact
+
+# each level's timing models against its flat timing, and the broken copy, once its views are written
+views-gre: views
+	@mkdir -p $(STATUS); rm -f $(STATUS)/gre_views
+	status=0; \
+	$(MAKE) views-check || status=1; \
+	$(MAKE) views-check-bad || status=1; \
+	if [ $$status -eq 0 ]; then echo "views checked"; else echo "failed"; fi > $(STATUS)/gre_views
+
+views-respin: respin-views
+	@mkdir -p $(STATUS); rm -f $(STATUS)/gre_respin_views
+	status=0; \
+	$(MAKE) respin-views-check || status=1; \
+	if [ $$status -eq 0 ]; then echo "views checked"; else echo "failed"; fi > $(STATUS)/gre_respin_views
+
+views-compact: compact-views
+	@mkdir -p $(STATUS); rm -f $(STATUS)/gre_compact_views
+	status=0; \
+	$(COMPACT_MAKE) views-check || status=1; \
+	$(COMPACT_MAKE) views-check-bad || status=1; \
+	if [ $$status -eq 0 ]; then echo "views checked"; else echo "failed"; fi > $(STATUS)/gre_compact_views
 
 signoff-gre: ci-model ci-rtl $(BUILD)/final.gds
 	@mkdir -p $(STATUS); rm -f $(STATUS)/gre
@@ -251,21 +294,21 @@ signoff-gre: ci-model ci-rtl $(BUILD)/final.gds
 	$(MAKE) check-final || status=1; \
 	$(MAKE) ci-checks || status=1; \
 	$(MAKE) scan-shift || status=1; \
-	flock $(MEMORY_LOCK_FILE) $(SIGNOFF) run signoff/gre.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	$(MEMORY) 16 -- $(SIGNOFF) run signoff/gre.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	if [ $$status -eq 0 ]; then echo "checks and sign-off passed"; else echo "failed"; fi > $(STATUS)/gre
 
 signoff-respin: respin-check-model $(RESPIN_FLOW)/1_synth.v $(RESPIN_FLOW)/final.gds
 	@mkdir -p $(STATUS); rm -f $(STATUS)/gre_respin
 	status=0; \
 	$(MAKE) -k respin-checks || status=1; \
-	$(SIGNOFF) run signoff/gre_respin.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	$(MEMORY) 16 -- $(SIGNOFF) run signoff/gre_respin.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	if [ $$status -eq 0 ]; then echo "checks and sign-off passed"; else echo "failed"; fi > $(STATUS)/gre_respin
 
 signoff-compact: ci-model ci-rtl compact-final
 	@mkdir -p $(STATUS); rm -f $(STATUS)/gre_compact
 	status=0; \
 	$(MAKE) compact-checks || status=1; \
-	flock $(MEMORY_LOCK_FILE) $(SIGNOFF) run signoff/gre_compact.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	$(MEMORY) 16 -- $(SIGNOFF) run signoff/gre_compact.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	if [ $$status -eq 0 ]; then echo "checks and sign-off passed"; else echo "failed"; fi > $(STATUS)/gre_compact
 
 base-signoff: ci-model ci-rtl $(BUILD)/final.gds check-final ci-checks scan-shift views
@@ -308,7 +351,7 @@ respin-check-model: respin-src
 RESPIN_LOGS := $(RESPIN_FLOW)/logs
 PYTHON_KLAYOUT ?= /opt/eda/bin/python3
 
-.PHONY: respin-synth respin-eco respin-final respin-checks respin-views respin-signoff ci-respin
+.PHONY: respin-synth respin-eco respin-final respin-checks respin-views respin-views-check respin-signoff ci-respin
 
 respin-synth: $(RESPIN_FLOW)/1_synth.v
 respin-eco: $(RESPIN_FLOW)/respin_eco.odb
@@ -327,7 +370,7 @@ $(RESPIN_FLOW)/respin_eco.digest: $(BUILD)/final.gds FORCE
 	$(call digest,$(BUILD)/final.odb $(BUILD)/final.spef eco/respin.tcl eco/held_def.py eco/held_route.tcl eco/held_check.tcl eco/corner_fix.tcl flow/extract.tcl flow/extract_db.tcl $(SDC) $(COMMON))
 
 $(RESPIN_FLOW)/respin_eco.odb: $(RESPIN_FLOW)/respin_eco.digest
-	BUILD=$(RESPIN_FLOW) BASE_BUILD=$(BUILD) $(OPENROAD) eco/respin.tcl > $(RESPIN_LOGS)/respin_eco.log 2>&1 || (tail -40 $(RESPIN_LOGS)/respin_eco.log; exit 1)
+	BUILD=$(RESPIN_FLOW) BASE_BUILD=$(BUILD) $(MEMORY) 24.5 -- $(OPENROAD) eco/respin.tcl > $(RESPIN_LOGS)/respin_eco.log 2>&1 || (tail -40 $(RESPIN_LOGS)/respin_eco.log; exit 1)
 
 $(RESPIN_FLOW)/respin_names.digest: $(RESPIN_FLOW)/respin_eco.odb FORCE
 	$(call digest,$(RESPIN_FLOW)/respin_eco.odb eco/respin_names.tcl $(COMMON))
@@ -340,7 +383,7 @@ $(RESPIN_FLOW)/final.digest: $(RESPIN_FLOW)/respin_names.odb FORCE
 	$(call digest,$(RESPIN_FLOW)/respin_names.odb flow/final.tcl flow/extract.tcl $(COMMON))
 
 $(RESPIN_FLOW)/final.gds: $(RESPIN_FLOW)/final.digest
-	BUILD=$(RESPIN_FLOW) FINAL_FROM=respin_names $(OPENROAD_8) flow/final.tcl > $(RESPIN_LOGS)/final.log 2>&1 || (tail -40 $(RESPIN_LOGS)/final.log; exit 1)
+	BUILD=$(RESPIN_FLOW) FINAL_FROM=respin_names $(MEMORY) 5 -- $(OPENROAD_8) flow/final.tcl > $(RESPIN_LOGS)/final.log 2>&1 || (tail -40 $(RESPIN_LOGS)/final.log; exit 1)
 
 # spare cells only and each change within 30 gates, and the layer XOR; each seen to fail on broken copies
 respin-checks: $(RESPIN_FLOW)/final.gds
@@ -357,8 +400,12 @@ respin-checks: $(RESPIN_FLOW)/final.gds
 
 respin-views: $(RESPIN_FLOW)/views/gre_FF.lib
 
-$(RESPIN_FLOW)/views/gre_FF.lib: $(RESPIN_FLOW)/final.gds flow/views.tcl $(SDC) $(COMMON)
-	BUILD=$(RESPIN_FLOW) $(OPENROAD) flow/views.tcl > $(RESPIN_LOGS)/views.log 2>&1 || (tail -40 $(RESPIN_LOGS)/views.log; exit 1)
+$(RESPIN_FLOW)/views/gre_FF.lib: $(RESPIN_FLOW)/final.gds flow/views.tcl flow/views_lib.py $(SDC) $(COMMON)
+	BUILD=$(RESPIN_FLOW) $(MEMORY) 10 -- $(OPENROAD) flow/views.tcl > $(RESPIN_LOGS)/views.log 2>&1 || (tail -40 $(RESPIN_LOGS)/views.log; exit 1)
+
+respin-views-check: respin-views
+	$(call check_views,$(RESPIN_FLOW))
+	$(call check_views_bad,$(RESPIN_FLOW))
 
 respin-signoff: respin-check-model $(RESPIN_FLOW)/1_synth.v $(RESPIN_FLOW)/final.gds respin-checks respin-views
 	$(SIGNOFF) run signoff/gre_respin.toml --record -j $(SIGNOFF_CORES)
@@ -372,9 +419,13 @@ ci-respin: respin-check-model $(RESPIN_FLOW)/1_synth.v
 # Its stages are the base's, run by a second make with the variant's options; it does not read the base's layout.
 COMPACT ?= build/compact
 COMPACT_FLOW := $(COMPACT)/flow
-COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT_FLOW) FLOW_VARIANT=gre_compact SYNTH_BUILD=$(BUILD)
+COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT_FLOW) FLOW_VARIANT=gre_compact SYNTH_BUILD=$(BUILD) ROUTE_GB=15 ECO_GB=20
 
-.PHONY: compact-place compact-grt compact-final compact-views compact-views-check compact-checks compact-signoff ci-compact hold-report
+# In make signoff the derivative's ECO stage waits for the respin stage, since the two do not fit in memory
+# together and the respin's chain sets the pace.
+COMPACT_AFTER ?=
+
+.PHONY: compact-place compact-grt compact-route compact-final compact-views compact-views-check compact-checks compact-signoff ci-compact hold-report
 
 compact-place: $(BUILD)/1_synth.v
 	+$(COMPACT_MAKE) $(COMPACT_FLOW)/5_place.odb
@@ -382,9 +433,11 @@ compact-place: $(BUILD)/1_synth.v
 compact-grt: $(BUILD)/1_synth.v
 	+$(COMPACT_MAKE) $(COMPACT_FLOW)/9_grt.odb
 
-compact-final: $(BUILD)/1_synth.v
-	@mkdir -p build
-	+$(COMPACT_NICE) $(COMPACT_MAKE) MEMORY_LOCK="flock $(MEMORY_LOCK_FILE)" $(COMPACT_FLOW)/final.gds
+compact-route: $(BUILD)/1_synth.v
+	+$(COMPACT_NICE) $(COMPACT_MAKE) $(COMPACT_FLOW)/10_route.odb
+
+compact-final: compact-route $(COMPACT_AFTER)
+	+$(COMPACT_NICE) $(COMPACT_MAKE) $(COMPACT_FLOW)/final.gds
 
 compact-views: compact-final
 	+$(COMPACT_MAKE) views
