@@ -413,3 +413,12 @@ compact-signoff: ci-model ci-rtl compact-final compact-views compact-checks
 ci-compact: $(BUILD)/1_synth.v
 	+$(COMPACT_MAKE) ci-flow
 	$(SIGNOFF) run signoff/gre_compact.toml --early $(COMPACT_FLOW)/5_place.odb
+
+# The README's layout picture. Cell rows are less than a pixel tall at this scale, so the viewer leaves the cells
+# out and the core shows the wiring.
+.PHONY: picture
+picture:
+	full=$$(mktemp --suffix .png) && \
+	PICTURE_DB=$(BUILD)/final.odb PICTURE_PNG=$$full $(OPENROAD_BASE) -threads 2 flow/picture.tcl && \
+	python3 flow/png_palette.py $$full runs/gre.png "make picture: flow/picture.tcl and flow/png_palette.py on $(BUILD)/final.odb"; \
+	status=$$?; rm -f $$full; exit $$status
