@@ -1,10 +1,14 @@
+==========
+Clean runs
+==========
+
 Clean run clean-1
 =================
 
 ``make -j4 signoff`` ran at commit 87174ae in a fresh clone whose ``build``
 was a link to an empty folder, from 14:51 to 18:17, and ended with make's
 exit status 0 and SIGNOFF PASS on gre. The Makefile of that commit builds
-the base only; the respin's stages came later (runs/respin.rst). Each stage
+the base only; the respin's stages came later (Respin gre_respin). Each stage
 used the thread count that its script pins:
 
 ================  =========  ========  ===========================================
@@ -77,7 +81,7 @@ place, SLVT 27 cells (0.03%), the floorplan check on the final database
 views.
 
 Not run in clean-1: the respin, whose stages were run on the same final
-database in respin-1 (runs/respin.rst), and the views of TT and of shift
+database in respin-1 (Respin gre_respin), and the views of TT and of shift
 mode, which the views stage of a later commit (3dd8835) writes.
 
 Clean run clean-2
@@ -89,7 +93,7 @@ figures: 93,160 cells at synthesis, ``GPL-1001`` at iteration 387, detailed
 route in 1,417 s with 0 markers, 96,238 cells after the ECO stage, setup
 +37.06 ps on clk at SS on the flow's extraction. It was stopped in its
 respin stage, after the base's final stage, once the route that holds
-every other wire (runs/respin.rst) had been tried on its final database:
+every other wire (Respin gre_respin) had been tried on its final database:
 that route came in with commits 7fde1d8 and 8ce4c26, and clean-3 runs
 it. clean-2
 signs nothing off; its databases served the probes of respin-2.
@@ -151,10 +155,10 @@ revision and ran beside other stages.
 
 The project checks, all passed: spares 1,941 of 96,238 (2.02%), every cell
 within 19.93 um of a full group, the quantizer and result clusters in
-place; SLVT 27 cells (0.03%); the floorplan check on the final databases of
-both revisions; the broken-copy cases; the scan shift through every chain
-of the base (130 bits over 1,297 cycles) and of the respin, and 8 wrong bits
-with a flop bypassed; and for the respin::
+place; SLVT 27 cells (0.03%, with 95.0% LVT and 5.0% RVT); the floorplan
+check on the final databases of both revisions; the broken-copy cases; the
+scan shift through every chain of the base (130 bits over 1,297 cycles) and
+of the respin, and 8 wrong bits with a flop bypassed; and for the respin::
 
     PASS respin: 25 spare cells rewired, no base cell changed, every untouched net keeps its wires
     PASS xor: 36 layers compared, 11 metal or via layers changed, no other layer differs
@@ -162,7 +166,7 @@ with a flop bypassed; and for the respin::
 with each broken copy failing for its own reason (moved, resized, removed,
 tied and output copies; a gate shape added to the GDS).
 
-The sign-offs are in runs/signoff.rst.
+The sign-offs are recorded in Sign-off passes.
 
 Clean run clean-4 (not complete)
 ================================
@@ -176,7 +180,7 @@ was stopped as it started the respin's route, the clone moved to ac3caf5
 redoing nothing of the base. So clean-4 is not one ``make signoff`` from
 an empty build folder. Stage times ran long beside the other build and CI.
 
-Results at ac3caf5: the respin stage respin-7 (runs/respin.rst: six route
+Results at ac3caf5: the respin stage respin-7 (Respin gre_respin: six route
 rounds, 1 corner-spacing marker left by the router's checker, broadcast
 stage +745.95 ps, setup +37.06 ps and hold +8.76 ps at FF on the flow's
 extraction); every project check passed: spares, SLVT, floorplan, the
@@ -259,9 +263,10 @@ respin-8's only in the router's time.
 
 ``signoff run signoff/gre.toml --release --out build/release_gre -j 4``
 ran on clean-6's base from 19:56 to 21:04 beside the respin stage and gave
-SIGNOFF PASS (release-2, runs/signoff.rst).
+SIGNOFF PASS (release-2, Sign-off passes).
 
-The make was interrupted once. At 21:41, while its first project check
+Both revisions' views were written 4 h 43 min after the start. The make
+was interrupted once. At 21:41, while its first project check
 (the floorplan check of the base's final database) ran, the working
 session ended and every process with it; the respin's first release run
 ended there too. At 22:21 the same command, ``make -j4 signoff``, went on
@@ -300,7 +305,7 @@ checks passed (signoff-7, 23:30 to 00:17) and gre_respin SIGNOFF PASS with
 ``signoff run signoff/gre_respin.toml --release --out
 build/release_gre_respin -j 4`` ran again from 22:21 to 23:28 beside the
 make and gave SIGNOFF PASS with 30 checks passed (release-r1). Check tables
-and figures are in runs/signoff.rst. With these, clean-6 at 3547ba4 is the
+and figures are in Sign-off passes. With these, clean-6 at 3547ba4 is the
 run of release 1.0.
 
 Clean run clean-7 (stopped; the schedule of ``make signoff``)
@@ -504,7 +509,7 @@ respin's checks and sign-off and ended with exit status 0::
     SIGNOFF PASS gre_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ``record`` passed 16 of 16 among them, and its figures equal signoff-c2's
-(runs/signoff.rst). The script chose 4 cores rather than 8 because its
+(Sign-off passes). The script chose 4 cores rather than 8 because its
 test for a running respin sign-off matched the make's shell line, which
 names that command, while the respin's checks still ran; this cost time
 only.

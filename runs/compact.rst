@@ -210,7 +210,7 @@ caught the bypassed flop::
     SCAN SHIFT FAIL: 10 of 135 bits wrong
 
 The sign-off of this database, signoff-c1, and its release run release-c1
-are in runs/signoff.rst: SIGNOFF PASS with 28 checks, and with 29 under
+are in Sign-off passes: SIGNOFF PASS with 28 checks, and with 29 under
 ``--release``.
 
 The base at the new options

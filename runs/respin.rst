@@ -8,7 +8,7 @@ rewiring spare cells. ``make respin-final`` runs three stages: respin-1
 of one orphaned net (``eco/respin_names.tcl``), and the base's final stage
 on the result. The base's final database was final-3 of the base folder,
 byte for byte the database that the clean run clean-1 built
-(runs/clean.rst), so the respin stands on what ``make`` builds.
+(Clean runs), so the respin stands on what ``make`` builds.
 
 Changes
 -------
@@ -72,7 +72,7 @@ routed changed nets from the scratch DEF, and ``eco/respin.tcl`` encodes
 those wires into the respin's database. No other net's wires are written,
 so an untouched net cannot change.
 
-Three probes on clean-2's databases (runs/clean.rst) came first, none of
+Three probes on clean-2's databases (Clean runs) came first, none of
 them part of ``make``:
 
 - The special wiring matches the wires: for 3,001 nets drawn at random
@@ -383,7 +383,7 @@ deck's 258 rules on 92 of the die's 459 windows, no judged marker. Setup
 ``equiv`` and ``rtl`` pass against the patched RTL (``rtl``: 9,298 of
 10,386 registers proved, the rest on 64 random runs of 20,000 cycles);
 ``mutants`` 30 of 30, and 17 of 20 in control logic with one proved
-equivalent: the three survivors are the ones that runs/rtl_freeze.rst
+equivalent: the three survivors are the ones that RTL freeze
 lists, the lane pipeline's clock gate held on among them, which this
 version of sign-off counts. signoff-r4 is not part of a clean run: its
 base was built by clean-4 at 90d40ab.

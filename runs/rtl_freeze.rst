@@ -28,7 +28,7 @@ Changes after freeze
 
 - ``rtl/gre_ingest.sv``: each Gray pointer keeps only its low three bits in
   registers, and its top bit is the binary pointer's top bit. Reason: the
-  sign-off ``rtl`` check of run signoff-1 (runs/signoff.rst) found that
+  sign-off ``rtl`` check of run signoff-1 (Sign-off passes) found that
   synthesis had merged the two equal registers, so the netlist had no
   partner for the RTL's top Gray bit, and the queue's read side differed
   from the RTL from there on. The hardware is the same; the bench, coverage

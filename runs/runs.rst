@@ -652,15 +652,48 @@ estimate.
      - 93,470
      - 12,629 (sign-off placement figure)
 
-Records: place (place-1 and place-2), rtl_freeze, cts_route (cts-2, grt-2,
-route-1, final-1, and the clock spread by branch), signoff (signoff-1,
-route-2, eco-1, the sign-off of final-2, eco-2, the sign-off of final-3,
-the flow's +17.0 ps report, and signoff-5, signoff-r2 and the release
-runs), clean (clean-1, signoff-4, clean-2, clean-3, clean-4, clean-5 and
-clean-6 with respin-9, clean-7, clean-8), respin (respin-1, signoff-r1, respin-2, respin-3,
-the route in rounds of respin-6 and respin-7, and the line-end fix of
-respin-8), and signoff (signoff-6, signoff-r4, release-2, signoff-7,
-signoff-r5, release-r1 and release 1.0, and signoff-8, signoff-c2,
-signoff-r6, release-c2 and release 1.1), compact (the derivative's
-runs, compact-1 onward), and views (the timing models against flat timing,
-views-1 onward).
+Records, by title:
+
+- Trial netlist through global placement: place-1 and place-2.
+- RTL freeze: the frozen RTL, its changes and the surviving mutants.
+- Clock tree and global route: cts-2, grt-2, route-1, final-1 and the clock
+  spread by branch.
+- Sign-off passes: signoff-1, route-2, eco-1, signoff-2, eco-2, signoff-3,
+  the flow's +17.0 ps report, signoff-5, signoff-r2, release-1, signoff-6,
+  signoff-r4, release-2, signoff-7, signoff-r5, release-r1, release 1.0,
+  signoff-c1, release-c1, signoff-8, signoff-c2, signoff-r6, release-c2 and
+  release 1.1.
+- Clean runs: clean-1 with signoff-4, clean-2 to clean-5, clean-6 with
+  respin-9, clean-7 and clean-8.
+- Respin gre_respin: respin-1 to respin-8 with signoff-r1 to signoff-r4.
+- Compact derivative gre_compact: compact-1 onward.
+- Timing models against flat timing: views-1 onward.
+
+CI
+--
+
+``make -j 4 ci`` through ``.ci/run``, by commit. The aim is 20 minutes
+(1,200 s). The derivative's group has been part of CI since dab63f5.
+
+=======  ========  =================================  ==================================================
+Commit   Time (s)  Where                              Beside it
+=======  ========  =================================  ==================================================
+c9a3ab1  880       not recorded                       one ``make signoff``
+8ce4c26  883       not recorded                       one ``make signoff``
+9ff6936  1,807     not recorded                       a clean make (clean-5) and a respin build
+ea51441  1,997     not recorded                       not recorded
+e9b3674  1,949     clean clone, empty HOME            nothing
+dab63f5  1,876     clean clone, empty HOME            the derivative's detailed route and ECO stage (12
+                                                      and 8 threads)
+0585126  2,006     not recorded                       the end of a sign-off and a scan simulation, in its
+                                                      first minutes only
+b99480e  2,173     the landing's CI run               not recorded
+77f53dd  1,606     clean clone, empty HOME            a sign-off of the base on 8 cores
+694e412  1,809     the landing's CI run               not recorded
+8061cef  1,340     clean clone, empty HOME            nothing
+=======  ========  =================================  ==================================================
+
+At e9b3674 the flow through placement set the pace: synthesis 8 min, grid
+3.5 min and placement 14.5 min at the pinned 4 threads, on a machine that
+ran clean-6's stages about 1.7 times slower than clean-3's. The pinned
+thread counts were left as they are, since the base's flow is frozen.

@@ -85,7 +85,7 @@ Rebuild: route-2 and eco-1
 --------------------------
 
 The layout was built again from synthesis with the fixes above (runs
-place-3, cts-3 and grt-3 in runs/runs.rst). Detailed routing (route-2, 12
+place-3, cts-3 and grt-3 in Runs). Detailed routing (route-2, 12
 threads) took 2,966 s and ended with 0 router markers and 0 unrouted nets.
 On the flow's extraction (kit rules, via resistance from the platform's
 setRC.tcl) the routed database has setup +36.2 ps at SS
@@ -330,10 +330,14 @@ Figures of signoff-5 (gre): setup +37.1 ps at SS (``u_reduce/prod_i[24]``),
 shift +0.93 ns; hold +12.4 ps at SS, +11.4 ps at TT, +8.75 ps at FF; port
 registers within 41.4 ps of their mean; clock pin slew 37.8 ps at TT; IR
 drop 0.76% (estimate: typical-only fakeram views); power 75.8 mW; 452,362
-um of wire; die 45,125.1 um2 against the goal of 45,124 to 45,126.
+um of wire; die 45,125.1 um2 against the goal of 45,124 to 45,126;
+``design`` and ``bench`` 14 of 14 items, coverage 100% of lines and
+branches, mutants 30 of 30 and 18 of 20 in control logic, with one proved
+equivalent and the clock-gate mutant set aside by that version's rule, as
+release-1 did too.
 Figures of signoff-r2 (gre_respin): setup +37.1 ps at SS, shift +0.93 ns;
 hold +12.4 ps at SS, +11.4 ps at TT, +8.76 ps at FF; power 75.8 mW; 452,754
-um of wire; the misses are in runs/respin.rst.
+um of wire; the misses are in Respin gre_respin.
 
 Release run release-1
 ---------------------
@@ -407,7 +411,7 @@ ns; hold +12.35 ps at SS, +11.42 ps at TT, +8.76 ps at FF in both modes;
 power 75.83 mW; 452,750 um of wire; routing 0 violations and 0 opens of
 95,587 signal nets; DRC on 92 of 459 windows with no judged marker. Both
 count 17 of 20 control mutants caught, 1 proved equivalent: sign-off 1.6d
-counts the clock-gate mutant that signoff-5 set aside (runs/rtl_freeze.rst).
+counts the clock-gate mutant that signoff-5 set aside (RTL freeze).
 Neither is a release run; release 1.0 came from clean-6 (below).
 
 Release run release-2 (clean-6, 3547ba4)
@@ -448,7 +452,7 @@ signoff-5's and signoff-6's.
 Sign-offs of clean-6 (signoff-7, signoff-r5)
 --------------------------------------------
 
-Both ran inside ``make signoff`` of clean-6 at 3547ba4 (runs/clean.rst),
+Both ran inside ``make signoff`` of clean-6 at 3547ba4 (Clean runs),
 ``--record`` with 8 cores each, one after the other: gre (signoff-7) from
 23:30 to 00:17, gre_respin (signoff-r5) from 00:17 to 01:03. ``make
 signoff`` rebuilds the full reports under ``build/signoff/gre`` and
@@ -548,10 +552,10 @@ and is not counted.
 Release 1.0
 -----------
 
-Release 1.0 is commit 3547ba4 (named by commit; the repository carries
-no tag). At that commit one ``make
--j4 signoff`` from an empty build folder (clean-6, runs/clean.rst) built
-both revisions, passed every project check and gave SIGNOFF PASS on gre
+Release 1.0 is commit 3547ba4 (named by commit; a tag made for it lived
+only in a working clone, and the repository carries no tag). At that
+commit one ``make -j4 signoff`` from an empty build folder (clean-6, Clean
+runs) built both revisions, passed every project check and gave SIGNOFF PASS on gre
 (signoff-7, 28 checks) and gre_respin (signoff-r5, 29 checks), and
 ``signoff run --release`` passed on each revision's build: release-2 on gre
 (29 checks) and release-r1 on gre_respin (30 checks), with ``record``
@@ -562,7 +566,7 @@ Sign-off of the compact derivative (signoff-c1)
 -----------------------------------------------
 
 ``signoff run signoff/gre_compact.toml --record -j 8`` on compact-3's
-final database (runs/compact.rst), at dab63f5 from 09:14 to 09:47, beside
+final database (Compact derivative gre_compact), at dab63f5 from 09:14 to 09:47, beside
 the derivative's views and project checks and its ``--release`` run. It is
 not a run inside ``make signoff`` from an empty folder. Checks as the tool
 printed them: lock 3 of 3, size 2 of 2, structure 7 of 7, design 14 of 14,
@@ -629,7 +633,7 @@ Sign-offs of clean-8 (signoff-8, signoff-c2, signoff-r6)
 --------------------------------------------------------
 
 All three ran inside ``make -j6 signoff`` of clean-8 at 694e412
-(runs/clean.rst), ``--record`` with 8 cores each. The base's and the
+(Clean runs), ``--record`` with 8 cores each. The base's and the
 derivative's took the make's memory lock one after the other: gre
 (signoff-8) from about 20:39 to 21:13, gre_compact (signoff-c2) from 21:13
 to 21:34. gre_respin (signoff-r6) took no lock and ran from about 21:57 to
@@ -721,7 +725,7 @@ tool printed it::
     SIGNOFF PASS gre_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Figures equal signoff-c2's: the scan-port bound +0.28 ps at SS, hold
-+8.08 ps at FF, power 75.90 mW (estimate), 454,208 um of wire
++8.08 ps at FF, power 75.90 mW (estimate), 454,208 um of wire and
 die 32,148 um2.
 
 Release 1.1
@@ -729,11 +733,11 @@ Release 1.1
 
 Release 1.1 is commit 694e412 (named by commit; the repository carries no
 tag). At that commit one ``make -j6 signoff`` from an empty build folder
-(clean-8, runs/clean.rst) built gre, gre_respin and gre_compact, passed
+(clean-8, Clean runs) built gre, gre_respin and gre_compact, passed
 every project check of each level and gave SIGNOFF PASS on each
 (signoff-8, signoff-r6 and signoff-c2), and ``signoff run --release``
 passed on gre_compact (release-c2). The final DEFs of gre and gre_respin
 are equal byte for byte to release 1.0's. The make was not stopped or
 restarted; its respin stage was paused by hand for 32 minutes to keep the
-machine's memory (runs/clean.rst). Every figure that involves an SRAM
+machine's memory (Clean runs). Every figure that involves an SRAM
 rests on the typical-only fakeram views and is an estimate.

@@ -5,8 +5,8 @@ Timing models against flat timing
 setup and hold slack through the hand-off timing model with flat timing of
 the block's netlist and SPEF, at SS, TT and FF, each side in a session of its
 own. It fails where the model is more than 5 ps more optimistic than flat
-timing, or where a port is timed on one side only. doc/integration.rst
-(Timing models against flat timing) gives the causes.
+timing, or where a port is timed on one side only. The causes are given in
+Integration notes (Timing models against flat timing).
 
 views-1: release 1.0's views
 ----------------------------
