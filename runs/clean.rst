@@ -496,6 +496,32 @@ Both revisions of the base are equal byte for byte to release 1.0's, and
 the derivative's final DEF is equal to compact-3's, whose sign-off and
 release run are signoff-c1 and release-c1.
 
+Layout pictures
+---------------
+
+The final stage of each level draws its layout into ``reports/final.png``
+of its build folder (``flow/final.tcl``, 0.25 um a pixel). clean-8's three
+pictures are equal byte for byte to the three that ``runs/`` kept for the
+README until release 1.1:
+
+===================  ===================================  ================
+Picture              Run, commit                          clean-8's copy
+===================  ===================================  ================
+``final-3.png``      final-3, 7a634d6 (clean-3 built the  ``flow``
+                     same database)
+``respin-8.png``     respin-8, 9ff6936                    ``respin/flow``
+``compact-3.png``    compact-3, ce0fb3c                   ``compact/flow``
+===================  ===================================  ================
+
+``save_image`` with the final stage's options, run again on clean-8's
+three final databases outside the make (2 threads), wrote the same three
+files. Since every build of 694e412 draws them again, the three files
+(0.9 to 1.2 MB each) left ``runs/``. The README shows ``runs/gre.png``
+instead, which ``make picture`` (``flow/picture.tcl``,
+``flow/png_palette.py``) draws from clean-8's base at 800 pixels across
+the die and reduces to 64 colors: 850 x 555 pixels and 140,493 bytes,
+against 647,366 bytes as ``save_image`` wrote it.
+
 Release run release-c2
 ----------------------
 
