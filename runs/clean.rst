@@ -539,3 +539,36 @@ respin's checks and sign-off and ended with exit status 0::
 test for a running respin sign-off matched the make's shell line, which
 names that command, while the respin's checks still ran; this cost time
 only.
+
+plumb-1: the schedule of make signoff on a built copy
+------------------------------------------------------
+
+A test of ``make signoff``'s new schedule before a clean run: ``make -j4
+signoff SIGNOFF="echo signoff"`` at 923de7e, in a fresh clone whose
+``build`` was a copy of clean-8's build folder (the base, the respin and
+the derivative through their final stages), from 00:40:47 to 01:30:18
+(2,971 s), exit status 0. The sign-off command was replaced by ``echo``,
+so no sign-off ran, while every project check did. It ran beside a
+derivative's clock tree, global route and placement experiments (4 to 8
+threads).
+
+No stage of the three levels ran again, since their inputs' content was
+unchanged. The views of the three levels were written anew, each under a
+10 GB share of the pool, from 00:41 to about 01:02, and equal byte for
+byte the models of views-2. Each level's ``views-check`` passed and its
+broken copy failed, as each level's status file says::
+
+    make signoff: gre checks and sign-off passed
+    make signoff: gre_views views checked
+    make signoff: gre_respin checks and sign-off passed
+    make signoff: gre_respin_views views checked
+    make signoff: gre_compact checks and sign-off passed
+    make signoff: gre_compact_views views checked
+    memory peak 29.8 GB of 47.2 GB at 2026-12-26 01:00:30 (5654:/tmp/scanmeas/sweep2.tcl 2198:flow/cts.tcl 1744:flow/views.tcl 1741:flow/views.tcl 1727:flow/views.tcl)
+
+The peak counts every process on the machine, the experiments beside the
+make among them. No session reported a wait of more than a minute, which
+the pool prints: the three views (10 GB each) had ended before the first
+stand-in sign-off (16 GB) at 01:09. What this leaves untested: the respin
+stage, the derivative's ECO stage and its order after the respin stage, and
+real sign-offs under the pool; clean-9 is to show them.

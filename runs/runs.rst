@@ -651,6 +651,31 @@ estimate.
      - DRC passes (69 windows), LVS passes
      - 93,470
      - 12,629 (sign-off placement figure)
+   * - views-2
+     - a30525b, on clean-8's views (694e412)
+     - timing models with early and late arcs written anew for the three
+       levels; ``views-check`` passes at SS, TT and FF on each, no model
+       slack more than 0.08 ps optimistic; the broken copy fails with 153
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - plumb-1
+     - 923de7e, on a copy of clean-8's build
+     - ``make -j4 signoff`` with the sign-off command replaced by ``echo``:
+       no stage reran, views written anew, every project check and each
+       level's views check passed, memory peak 29.8 GB; exit status 0 in
+       2,971 s
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
 
 Records, by title:
 
@@ -664,7 +689,7 @@ Records, by title:
   signoff-c1, release-c1, signoff-8, signoff-c2, signoff-r6, release-c2 and
   release 1.1.
 - Clean runs: clean-1 with signoff-4, clean-2 to clean-5, clean-6 with
-  respin-9, clean-7 and clean-8.
+  respin-9, clean-7, clean-8 and plumb-1.
 - Respin gre_respin: respin-1 to respin-8 with signoff-r1 to signoff-r4.
 - Compact derivative gre_compact: compact-1 onward.
 - Timing models against flat timing: views-1 onward.
@@ -691,7 +716,32 @@ b99480e  2,173     the landing's CI run               not recorded
 77f53dd  1,606     clean clone, empty HOME            a sign-off of the base on 8 cores
 694e412  1,809     the landing's CI run               not recorded
 8061cef  1,340     clean clone, empty HOME            nothing
+f9a92e3  1,306     clean clone, empty HOME            timing-model sessions on 2 threads from its 4th
+                                                      minute
 =======  ========  =================================  ==================================================
+
+At f9a92e3 the base's chain set the pace, read from the build
+folder's file times:
+
+=====================================  ========  ==========================
+Step                                   Time (s)  Threads
+=====================================  ========  ==========================
+synthesis                              335       4 (read_slang)
+floorplan                              29        4
+power grid                             147       4
+scan flop swap                         9         4
+placement to its database              553       4
+placement reports and checks           120       4
+``signoff run --early`` on the base    113       the tool's own
+=====================================  ========  ==========================
+
+The derivative's placement ran beside the base's and wrote its database 5 s
+earlier, and its early sign-off ended 19 s before the base's. The function
+checks of the base and the respin, the respin's synthesis and its early
+sign-off ended before the base's placement. Every step on this chain is a
+stage of the base's flow at its pinned thread count, or the sign-off
+command, so the chain is not shortened: the base's flow is not changed for
+CI, and no check is dropped.
 
 At e9b3674 the flow through placement set the pace: synthesis 8 min, grid
 3.5 min and placement 14.5 min at the pinned 4 threads, on a machine that

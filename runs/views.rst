@@ -66,3 +66,60 @@ worst hold at the outputs grows from 47.85 ps to 321.97 ps::
 The check fails on the release's own views as well, so this copy shows only
 that its figures follow a broken model, not that its verdict separates the
 two.
+
+views-2: models with early and late arcs
+----------------------------------------
+
+The models were written anew by ``flow/views.tcl`` and
+``flow/views_lib.py`` at a30525b from the netlists and SPEF files of clean-8
+(694e412), once by the model sessions alone and once inside ``make -j4
+signoff`` on a copy of clean-8's build with the sign-off command replaced by
+``echo`` (plumb-1, Clean runs). Both gave the same files byte for byte.
+Each corner took about 5 minutes: ``write_timing_model`` for the clock pins
+and area, then seven sessions of one thread, four at a time, one per point of
+the sweep. ``flow/views_check.tcl`` at a30525b then passed on all three
+levels. The most pessimistic model slacks against flat timing, in ps (no
+model slack was optimistic by more than 0.08 ps):
+
+===========  ======  ======================  ======================  ======
+Level        Corner  Hold, inputs            Setup, inputs           Slacks
+===========  ======  ======================  ======================  ======
+gre          SS      13.70 ``ing_valid``     1.05 ``rst_ing_n``      496
+gre          TT      8.74 ``ing_valid``      1.04 ``rst_ing_n``      496
+gre          FF      5.94 ``ing_valid``      1.18 ``rst_ing_n``      496
+gre_respin   SS      13.70 ``ing_valid``     1.05 ``rst_ing_n``      498
+gre_respin   TT      8.74 ``ing_valid``      1.04 ``rst_ing_n``      498
+gre_respin   FF      5.94 ``ing_valid``      1.18 ``rst_ing_n``      498
+gre_compact  SS      16.24 ``req_data[63]``  0.74 ``ing_data[127]``  496
+gre_compact  TT      9.78 ``req_data[63]``   0.73 ``ing_data[127]``  496
+gre_compact  FF      6.12 ``req_data[63]``   0.67 ``req_data[63]``   496
+===========  ======  ======================  ======================  ======
+
+At the outputs the two sides agree within 0.08 ps at every corner, with
+``scan_out[7]`` among them: flat setup slack 507.06 ps at SS, model 507.06
+ps, against 568.26 ps in views-1. The respin times two more slacks, those of
+``res_data[63]``, which carries its low-energy status. Excerpt of the
+base's ``views/check/report.txt``::
+
+    SS (model SS): setup at outputs, most pessimistic 0.03 ps at ing_ready (flat 1699.96, model 1699.93)
+    SS (model SS): hold at inputs, most pessimistic 13.70 ps at ing_valid (flat -36.83, model -50.53)
+    SS (model SS): hold at outputs, most pessimistic 0.02 ps at ing_ready (flat 294.92, model 294.90)
+    SS: 496 slacks compared, 0 with the model optimistic by more than 5.0 ps or timed on one side only
+    FF: 496 slacks compared, 0 with the model optimistic by more than 5.0 ps or timed on one side only
+
+The pessimism at the inputs comes from the early load. For min analysis an
+input presents only its receivers' pins (0.36 fF at ``ing_valid``, whose
+net carries 3.0 fF of wire to a hold buffer 14 um inside), so the driver's
+delay into it comes out shorter than into the real RC net. Any lumped load
+between the two ends would depend on the driver, and a larger one could turn
+optimistic, so the lower bound stays.
+
+The broken copy, flat FF timing against the SS models, fails on the base
+with 153 optimistic slacks, where the real models pass with none::
+
+    FF (model SS): setup at inputs, most optimistic 135.54 ps at rst_n (flat 1468.16, model 1603.70)
+    FF (model SS): hold at outputs, most optimistic 231.18 ps at res_valid (flat 327.67, model 558.85)
+    FF: 496 slacks compared, 153 with the model optimistic by more than 5.0 ps or timed on one side only
+
+Not checked: the models were not read at a level above, and clean-9 is to
+write and check them again from its own netlists.
