@@ -249,9 +249,11 @@ endef
 signoff:
 	@mkdir -p $(STATUS); rm -f build/memory.log
 	@python3 flow/memory.py sample build/memory.log & sampler=$$!; \
+	trap "kill $$sampler 2>/dev/null" INT TERM; \
 	$(MAKE) COMPACT_AFTER=$(RESPIN_FLOW)/respin_eco.odb signoff-levels; status=$$?; \
 	kill $$sampler; wait $$sampler; \
-	python3 flow/memory.py peak build/memory.log | tee $(STATUS)/memory || status=1; \
+	python3 flow/memory.py peak build/memory.log > $(STATUS)/memory || status=1; \
+	cat $(STATUS)/memory; \
 	exit $$status
 
 signoff-levels: signoff-gre signoff-respin signoff-compact views-gre views-respin views-compact
