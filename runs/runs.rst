@@ -718,6 +718,8 @@ b99480e  2,173     the landing's CI run               not recorded
 8061cef  1,340     clean clone, empty HOME            nothing
 f9a92e3  1,306     clean clone, empty HOME            timing-model sessions on 2 threads from its 4th
                                                       minute
+97fb984  1,585     clean clone, empty HOME, at nice   the derivative's detailed route (12 threads)
+                   10
 =======  ========  =================================  ==================================================
 
 At f9a92e3 the base's chain set the pace, read from the build
