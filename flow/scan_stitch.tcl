@@ -150,6 +150,84 @@ set chains [lmap members $chains {
     set members
 }]
 
+# chain ends at the pins
+# Each chain's head is the suitable flop nearest its scan_in pin and its tail the one nearest its scan_out pin.
+# The chosen flop trades places with the chain's present end, so chain lengths and the clock order stay.
+proc pin_center {name} {
+    set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+if {$scan_port_ends} {
+    set taken [dict create]
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set ends [list scan_in\[$chain\] 0 [expr {$chain < 2 ? "clk_ing" : "clk"}] \
+                      scan_out\[$chain\] end [expr {$chain < 1 ? "clk_ing" : "clk"}]]
+        foreach {port position clock} $ends {
+            lassign [pin_center $port] pin_x pin_y
+            set best {}
+            set best_distance inf
+            for {set other 0} {$other < $chain_count} {incr other} {
+                set index 0
+                foreach inst [lindex $chains $other] {
+                    if {[dict get $clocks $inst] eq $clock && ![is_first_stage $inst] && ![dict exists $taken $inst]} {
+                        lassign [center $inst] x y
+                        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                        if {$distance < $best_distance} {
+                            set best_distance $distance
+                            set best [list $other $index]
+                        }
+                    }
+                    incr index
+                }
+            }
+            if {![llength $best]} {
+                puts "Error: no $clock flop left for $port"
+                exit 1
+            }
+            lassign $best other index
+            set index_here [expr {$position eq "end" ? [llength [lindex $chains $chain]] - 1 : 0}]
+            set chosen [lindex $chains $other $index]
+            set present [lindex $chains $chain $index_here]
+            lset chains $other $index $present
+            lset chains $chain $index_here $chosen
+            dict set taken $chosen 1
+        }
+    }
+}
+
+# repeaters
+# A port wire longer than scan_repeater_pitch gets the fewest repeaters that keep every segment within it,
+# evenly spaced on the straight line between its ends. At SS a BUFx12f stage costs about 35 ps however light
+# its load, more than 90 um of wire, so a 190 um crossing is best cut once, not every 60 um.
+set repeater_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set repeaters 0
+proc repeat_wire {source from to} {
+    if {$::scan_repeater_pitch eq ""} {
+        return $source
+    }
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $::dbu}]
+    set count [expr {int(ceil($length / $::scan_repeater_pitch)) - 1}]
+    set width [$::repeater_master getWidth]
+    set height [$::repeater_master getHeight]
+    for {set step 1} {$step <= $count} {incr step} {
+        set fraction [expr {double($step) / ($count + 1)}]
+        set repeater [odb::dbInst_create $::block $::repeater_master port_repeater$::repeaters]
+        [$repeater findITerm A] connect $source
+        set source [odb::dbNet_create $::block port_repeater$::repeaters]
+        [$repeater findITerm Y] connect $source
+        set x [expr {round($x0 + $fraction * ($x1 - $x0)) - $width / 2}]
+        set y [expr {round($y0 + $fraction * ($y1 - $y0)) - $height / 2}]
+        $repeater setLocation [expr {min(max($x, [$::core xMin]), [$::core xMax] - $width)}] \
+            [expr {min(max($y, [$::core yMin]), [$::core yMax] - $height)}]
+        $repeater setPlacementStatus PLACED
+        incr ::repeaters
+    }
+    return $source
+}
+
 # The RTL ties scan_out low. Those tie cells are removed before the chains take the ports.
 foreach bterm [$block getBTerms] {
     if {![string match scan_out* [$bterm getName]]} {
@@ -198,6 +276,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $buffer setLocation [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}] \
         [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
     $buffer setPlacementStatus PLACED
+    set repeated [repeat_wire $source [center $buffer] [center [lindex $members 0]]]
+    if {$repeated ne $source} {
+        $buffer swapMaster $repeater_master
+        set source $repeated
+    }
     set previous {}
     set position 0
     foreach flop $members {
@@ -229,9 +312,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous $flop
     }
     set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer$chain]
+    if {$scan_port_ends} {
+        set port_box [[lindex [[$block findBTerm scan_out\[$chain\]] getBPins] 0] getBBox]
+        $buffer setLocation [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}] \
+            [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+        $buffer setPlacementStatus PLACED
+        set source [repeat_wire $source [center $previous] [center $buffer]]
+    }
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect [[$block findBTerm scan_out\[$chain\]] getNet]
-    place_beside $buffer $previous
+    if {!$scan_port_ends} {
+        place_beside $buffer $previous
+    }
     set clock_counts [lmap clock {clk clk_ing} {
         llength [lmap flop $members {expr {[dict get $clocks $flop] eq $clock ? $flop : [continue]}}]
     }]
@@ -240,6 +332,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $listing
 lappend lines "lockup latches: $lockups"
+if {$repeaters} {
+    lappend lines "port repeaters: $repeaters"
+}
 
 # legalize
 detailed_placement
@@ -266,14 +361,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [output_net [$block findInst scan_in_buffer$chain]]
     set length 0
     set ended 0
-    for {set step 0} {$step <= $total} {incr step} {
+    for {set step 0} {$step <= $total + $repeaters} {incr step} {
         set next {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
             set master [[$inst getMaster] getName]
             if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match DLL* $master])
-                || [string match scan_out_buffer* [$inst getName]]} {
+                || [string match scan_out_buffer* [$inst getName]] || ($pin eq "A" && [string match port_repeater* [$inst getName]])} {
                 lappend next $inst
             }
         }
@@ -282,6 +377,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             break
         }
         set inst [lindex $next 0]
+        if {[string match port_repeater* [$inst getName]]} {
+            set net [output_net $inst]
+            continue
+        }
         if {[string match scan_out_buffer* [$inst getName]]} {
             set ended [expr {[[[$inst findITerm Y] getNet] getName] eq "scan_out\[$chain\]"}]
             break

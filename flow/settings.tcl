@@ -96,6 +96,10 @@ set route_top_layer M7
 #   spare_pitch        spare group grid, um (flow/spares.tcl)
 #   cts_balance_levels 1 balances the clock gates' branches against each other in the tree builder
 #   scan_reorder       1 re-orders the chains after the clock tree, before hold repair (flow/scan_reorder.tcl)
+#   scan_port_ends     1 starts each chain on the suitable flop nearest its scan_in pin, ends it on the one
+#                      nearest its scan_out pin and puts the scan_out buffers at their pins (flow/scan_stitch.tcl)
+#   scan_repeater_pitch um between repeaters on the wire from a scan port's buffer to a far chain end; empty
+#                      puts none
 set flow_variant gre
 set fp_core {263.088 164.430}
 set residual_gap_extra 0.0
@@ -103,6 +107,8 @@ set pin_pitch {west {} east {}}
 set spare_pitch 13.0
 set cts_balance_levels 0
 set scan_reorder 0
+set scan_port_ends 0
+set scan_repeater_pitch {}
 if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ni {"" gre}} {
     set flow_variant $::env(FLOW_VARIANT)
     source [file join $project_dir flow variant_$flow_variant.tcl]

@@ -26,3 +26,9 @@ set spare_growth 1.09
 
 set cts_balance_levels 1
 set scan_reorder 1
+
+# The scan pins stand together in the middle of the east edge, and every clk_ing flop lies within 37 um of
+# the west edge. Chains 0 and 1 must start on clk_ing and chain 0 ends on it, so those three port wires cross
+# about 190 um of the die and get repeaters.
+set scan_port_ends 1
+set scan_repeater_pitch 120
