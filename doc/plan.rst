@@ -461,7 +461,16 @@ Spare cells
 
 Scan
   8 chains balanced within one flop, stitched by location after global
-  placement as in the base. After the clock tree and before hold repair each
+  placement as in the base, except at their ends. Each chain starts on the
+  suitable flop nearest its ``scan_in`` pin and ends on the one nearest its
+  ``scan_out`` pin, under the base's clock rules, and every scan port buffer
+  stands at its pin. The scan pins lie in the middle of the east edge and
+  every clk_ing flop within 37 um of the west edge, so the wires of
+  ``scan_in[0]``, ``scan_in[1]`` and ``scan_out[0]`` cross about 190 um of
+  the die. Each gets one BUFx12f repeater at its middle, and the two
+  ``scan_in`` wires a BUFx12f port buffer. At SS a BUFx12f stage takes about
+  35 ps however light its load, against about 20 ps for 95 um of wire, so a
+  single cut is the fastest. After the clock tree and before hold repair each
   chain is re-ordered within each clock's segment by clock leaf and location,
   so that a hop joins flops whose clock arrivals differ by less than the SI
   hold margin of about 10 ps at FF. Chain membership, balance and the lockup

@@ -199,7 +199,7 @@ if {$scan_port_ends} {
 # repeaters
 # A port wire longer than scan_repeater_pitch gets the fewest repeaters that keep every segment within it,
 # evenly spaced on the straight line between its ends. At SS a BUFx12f stage costs about 35 ps however light
-# its load, more than 90 um of wire, so a 190 um crossing is best cut once, not every 60 um.
+# its load, against about 20 ps for 95 um of wire, so a 190 um crossing is best cut once.
 set repeater_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set repeaters 0
 proc repeat_wire {source from to} {
@@ -216,7 +216,8 @@ proc repeat_wire {source from to} {
         set fraction [expr {double($step) / ($count + 1)}]
         set repeater [odb::dbInst_create $::block $::repeater_master port_repeater$::repeaters]
         [$repeater findITerm A] connect $source
-        set source [odb::dbNet_create $::block port_repeater$::repeaters]
+        # a net named like its instance loses its inner nodes when a SPEF is read back (STA-1652)
+        set source [odb::dbNet_create $::block port_repeater${::repeaters}_net]
         [$repeater findITerm Y] connect $source
         set x [expr {round($x0 + $fraction * ($x1 - $x0)) - $width / 2}]
         set y [expr {round($y0 + $fraction * ($y1 - $y0)) - $height / 2}]
