@@ -720,6 +720,8 @@ f9a92e3  1,306     clean clone, empty HOME            timing-model sessions on 2
                                                       minute
 97fb984  1,585     clean clone, empty HOME, at nice   the derivative's detailed route (12 threads)
                    10
+df7089c  1,338     clean clone, empty HOME, at nice   the derivative's detailed route (12 threads)
+                   10
 =======  ========  =================================  ==================================================
 
 At f9a92e3 the base's chain set the pace, read from the build
