@@ -71,9 +71,10 @@ foreach object [concat [all_inputs] [all_outputs]] {
     if {$port in {clk clk_ing}} {
         continue
     }
+    # slew_max reads one edge only, so the two edges are taken apart
     set slew -
     if {$direction eq "output"} {
-        set slew [ps [get_property $object slew_max]]
+        set slew [ps [expr {max([get_property $object slew_max_rise], [get_property $object slew_max_fall])}]]
     }
     set setup [ps [get_property $object slack_max]]
     set hold [ps [get_property $object slack_min]]
