@@ -41,6 +41,45 @@ ingest outputs and 10 fF elsewhere. The estimator abuts the west edge, where
 the ingest pins lie; the scheduler's request and result pins lie on the east
 edge.
 
+Output slew
+-----------
+
+The slew at each output pin at SS, the larger of its rising and falling
+slews, from flat timing of the final layout with its extracted SPEF, under
+the constraints' loads (4 fF on ``ing_ready``, 10 fF elsewhere), and the
+largest load at the pin that keeps it within the cells' 320 ps limit,
+interpolated between the timing models' sweep points (1 to 80 fF). The
+kit's tables end at 320 ps of input slew, so the cell that receives an
+output at a level above must not see more. The scan outputs switch only in
+shift mode, at 100 MHz. ``gre_respin`` keeps the base's wires on every net
+that its changes do not touch, and was not measured apart.
+
+``gre`` (clean-8, views-2 and ``flow/port_report.tcl``):
+
+==========================  ============  ==============================
+Outputs                     Slew (ps)     Largest load for 320 ps (fF)
+==========================  ============  ==============================
+``ing_ready``               49.9          57.0
+``req_ready``, ``res_*``    40.6 worst    over 80
+``scan_out[0]``             406.9         2.5
+``scan_out[1]`` to ``[6]``  279.5 worst   13.8 (``scan_out[6]``)
+``scan_out[7]``             737.9         none (518.4 ps at 1 fF)
+==========================  ============  ==============================
+
+The base's scan output buffers stand beside the last flop of each chain, and
+its layout is taped out. ``scan_out[7]``'s buffer is 251 um from its pin,
+and that wire alone gives 518.4 ps at the pin under 1 fF. A level above
+must take ``scan_out[7]`` into one buffer input placed at the pin, with as
+little wire as it can, time that path flat from the block's netlist and
+SPEF, and accept a slew there beyond the kit's characterized range, in
+shift mode only. ``scan_out[0]`` must see at most 2.5 fF, for example a
+BUFx2 input (0.5 fF) within 10 um of M4 wire (0.19 fF/um). The other scan
+outputs take up to 13.8 fF, ``ing_ready`` up to 57.0 fF and the other
+functional outputs more than 80 fF.
+
+``gre_compact`` places its ``scan_out`` buffers at the pins
+(``scan_port_ends``). Its figures come with clean-9.
+
 Physical
 --------
 
