@@ -210,7 +210,7 @@ caught the bypassed flop::
     SCAN SHIFT FAIL: 10 of 135 bits wrong
 
 The sign-off of this database, signoff-c1, and its release run release-c1
-are in Sign-off passes: SIGNOFF PASS with 28 checks, and with 29 under
+are in runs/signoff.rst: SIGNOFF PASS with 28 checks, and with 29 under
 ``--release``.
 
 The base at the new options
@@ -223,3 +223,84 @@ each wrote a database equal byte for byte to clean-6's (the clock tree
 again with 3,795 hold buffers). The other stages' scripts did not change.
 The base's synthesized netlist, rebuilt in a fresh clone at ce0fb3c, also
 equals clean-6's.
+
+Scan ports at their pins (compact-4, compact-5)
+-----------------------------------------------
+
+In compact-3 the path from ``scan_in[1]`` to the first flop of chain 1
+met its bound by +0.28 ps in sign-off (signoff-c1, signoff-c2). In func
+mode a scan input counts from the clock's mean arrival plus its 625 ps
+budget, and where the chain starts on a clk_ing flop the path falls under
+the 1,250 ps bound of the clk to clk_ing crossing, which leaves about 160 ps
+for the port, the wire and the SI setup. Every scan pin stands in the
+middle of the east edge (x = 225.384 um, y from 67.5 to 73.5 um), and
+every clk_ing flop within 37 um of the west edge. Chains 0 and 1 must start
+on clk_ing and chain 0 must end on it, so those three ports are at least
+188 um from their chain ends in any order. The stitch took chain 1's head
+from the far end of the ingest snake (x = 14.3 um), and repair_design cut
+the wire about a third of the way, leaving 140 um after the repeater: 57 ps
+of wire and 174 ps of slew at SI, which raised the SI setup time to 37.9 ps.
+On the output side each port buffer stood beside its chain's last flop, so
+``scan_out[6]``, ``scan_out[0]`` and ``scan_out[1]`` crossed the die from
+a BUFx3 and gave 564.4, 424.0 and 357.7 ps at the pin under 10 fF (the
+larger of the two edges), over the cells' 320 ps.
+
+Two stitch options, both off in the base, are set in the variant.
+``scan_port_ends`` swaps into each chain's head the suitable flop nearest
+its ``scan_in`` pin and into its tail the one nearest its ``scan_out`` pin
+(clk_ing for the heads of chains 0 and 1 and the tail of chain 0, clk
+elsewhere, never a synchronizer's first stage), and puts the ``scan_out``
+buffers at their pins. The re-order after the tree keeps each clock
+segment's ends, so the new ends stay. ``scan_repeater_pitch`` (120 um)
+gives a longer port wire the fewest evenly spaced BUFx12f repeaters that
+keep each segment within it, and makes its ``scan_in`` buffer a BUFx12f.
+That is one repeater at the middle of each of the three crossings, whose
+ends are now ingest queue flops at x = 36.6 um, the most eastern clk_ing
+flops. The count was chosen at the tree on chain 1 (placement parasitics),
+with the cells as repair left them (SLVT):
+
+=======================================  ======================
+Wire from ``scan_in[1]``                 Slack at the tree (ps)
+=======================================  ======================
+compact-3 (BUFx6f, one BUFx12f)          +19.6
+BUFx12f at the pin, three every 60 um    +23.5
+BUFx12f at the pin only                  +26.5
+BUFx12f at the pin and the middle        +46.6
+=======================================  ======================
+
+At SS a BUFx12f stage takes about 35 ps however light its load, against
+about 20 ps for 95 um of wire, so more cuts lose, and the short last
+segment brings the SI setup time down to 25 ps. The clock tree stage
+reported +39.3 ps as its worst setup slack (compact-3 +12.4 ps), global
+route +26.9 ps (compact-3 +9.6 ps) with 0 overflow.
+
+compact-4 was built through the final stage with these options at 5d767ed
+(detailed route 2,667 s with 0 markers, ECO route 2,284 s). Its flow
+report read +72.6 ps on ``scan_in[1]``, but the SPEF reader took the inner
+nodes of each repeater's net, which had its instance's name, for pins of
+that instance (215 STA-1652 warnings) and dropped the wire after the
+repeater, so the figure was void and its sign-off was stopped. The nets
+now carry their own names. compact-5 is the rebuild from the stitch at
+392c8e7, with the same global route as compact-4.
+
+compact-5 reached its final stage at 04:53 in the derivative's own build
+folder, with ``make compact-final`` at 392c8e7 (detailed route from 03:28 to
+04:08, ECO stage to 04:53). Its flow report at SS reads +32.49 ps for the
+worst clk path and +4.50 ps of hold at FF. ``flow/port_report.tcl`` at
+068303c, in func mode at SS on the final layout with its extracted SPEF,
+against the same report on compact-3 (clean-8's build) and on the base
+(clean-8):
+
+==========================================  =========================  ===========================  ===========================
+Figure                                      gre                        compact-3                    compact-5
+==========================================  =========================  ===========================  ===========================
+``scan_in[0]`` setup slack (ps)             +25.45                     +35.50                       +50.64
+``scan_in[1]`` setup slack (ps)             +17.58                     +15.14                       +58.66
+worst setup slack of the other scan inputs  +247.92                    +333.39                      +333.44
+worst scan output slew at 10 fF (ps)        737.89 (``scan_out[7]``)   564.44 (``scan_out[6]``)     72.54 (``scan_out[7]``)
+worst slew of the other outputs (ps)        49.90 (``ing_ready``)      42.33 (``req_ready``)        41.59 (``req_ready``)
+==========================================  =========================  ===========================  ===========================
+
+The flow's extraction reads the scan-port path 15 ps better than
+sign-off's did on compact-3 (+0.28 ps in signoff-c2), so compact-5's
+sign-off figure is not yet known. Shift mode was not measured here.
