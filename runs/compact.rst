@@ -301,6 +301,16 @@ worst scan output slew at 10 fF (ps)        737.89 (``scan_out[7]``)   564.44 (`
 worst slew of the other outputs (ps)        49.90 (``ing_ready``)      42.33 (``req_ready``)        41.59 (``req_ready``)
 ==========================================  =========================  ===========================  ===========================
 
-The flow's extraction reads the scan-port path 15 ps better than
-sign-off's did on compact-3 (+0.28 ps in signoff-c2), so compact-5's
-sign-off figure is not yet known. Shift mode was not measured here.
+``signoff run signoff/gre_compact.toml -j 8`` on compact-5 at 392c8e7
+(04:58 to 05:25, without ``--record``) passed 28 checks and failed only
+``record``, whose setup figure differs from runs/signoff.csv's, written
+for compact-3::
+
+    fail setup_slack_ns: 0.032493, recorded as 0.000281 (within 0.025)
+    SIGNOFF FAIL gre_compact (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The worst setup slack is now +32.49 ps on a clk path
+(``g_lane[1].u_lane/p1_ii_low[22]``) rather than +0.28 ps on the scan
+port, and hold +4.50 ps at FF (compact-3 +8.08 ps). A ``--record`` run,
+as clean-9's ``make signoff`` makes, is to write the new figures. Shift
+mode was not measured apart, and ``--release`` was not run on compact-5.
