@@ -313,4 +313,9 @@ The worst setup slack is now +32.49 ps on a clk path
 (``g_lane[1].u_lane/p1_ii_low[22]``) rather than +0.28 ps on the scan
 port, and hold +4.50 ps at FF (compact-3 +8.08 ps). A ``--record`` run,
 as clean-9's ``make signoff`` makes, is to write the new figures. Shift
-mode was not measured apart, and ``--release`` was not run on compact-5.
+mode was not measured apart in this report. A second sign-off and a
+``--release`` run on the same build (``--out`` folders ``signoff_compact``
+and ``release_compact``) ended the same way, 28 checks passed and
+``record`` failed, as their ``report.json`` files show. The project checks
+of compact-5 passed: 1,983 spare cells of 93,390 (2.12%), farthest cell
+18.36 um from a full group, 31 SLVT cells.
