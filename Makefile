@@ -236,7 +236,7 @@ define check_views
 endef
 
 define check_views_bad
-	! BUILD=$(1) VIEWS_CHECK_CORNERS=FF VIEWS_CHECK_SWAP=FF=SS $(OPENROAD) flow/views_check.tcl > $(1)/logs/views_check_bad.log 2>&1
+	! BUILD=$(1) VIEWS_CHECK_DIR=$(1)/views/check_bad VIEWS_CHECK_CORNERS=FF VIEWS_CHECK_SWAP=FF=SS $(OPENROAD) flow/views_check.tcl > $(1)/logs/views_check_bad.log 2>&1
 	tail -12 $(1)/logs/views_check_bad.log
 endef
 

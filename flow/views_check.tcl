@@ -10,7 +10,8 @@
 # than its flat slack by more than the tolerance, fails the check; pessimism is reported but does not fail.
 #
 # VIEWS_CHECK_CORNERS limits the corners; VIEWS_CHECK_SWAP=FF=SS compares the flat FF timing with the SS model,
-# the broken copy whose slow clock-to-output hides hold misses at a level above.
+# the broken copy whose slow clock-to-output hides hold misses at a level above. VIEWS_CHECK_DIR names the folder
+# of its files and report (default views/check), so that the broken copy keeps the real check's report.
 
 source [file join [file dirname [info script]] lib.tcl]
 set_thread_count 2
@@ -22,6 +23,9 @@ if {[info exists ::env(VIEWS_CHECK_CORNERS)]} {
 set tolerance_ps 5.0
 set view_dir [file join $build_dir views]
 set check_dir [file join $view_dir check]
+if {[info exists ::env(VIEWS_CHECK_DIR)]} {
+    set check_dir [file normalize $::env(VIEWS_CHECK_DIR)]
+}
 
 proc fail {message} {
     puts "FAIL views-check: $message"
