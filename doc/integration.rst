@@ -78,9 +78,12 @@ outputs take up to 13.8 fF, ``ing_ready`` up to 57.0 fF and the other
 functional outputs more than 80 fF.
 
 ``gre_compact`` places its ``scan_out`` buffers at the pins
-(``scan_port_ends``). On its development layout compact-5 every output's
-slew at the pin was within 72.54 ps under the constraints' loads. The
-figures of the released layout come with clean-9.
+(``scan_port_ends``). On its layout in release 1.2 (clean-9, whose final
+DEF equals that of the development layout compact-5), ``flow/port_report.tcl``
+at SS with the flow's extraction reads every scan output's slew at the pin
+within 72.54 ps (``scan_out[7]``) and every other output's within 41.59 ps
+(``req_ready``) under the constraints' loads, inside the cells' 320 ps
+without a buffer at the level above.
 
 Physical
 --------

@@ -572,3 +572,123 @@ the pool prints: the three views (10 GB each) had ended before the first
 stand-in sign-off (16 GB) at 01:09. What this leaves untested: the respin
 stage, the derivative's ECO stage and its order after the respin stage, and
 real sign-offs under the pool; clean-9 is to show them.
+
+Clean run clean-9 (release 1.2)
+===============================
+
+``make -j6 signoff`` at 99b135a in a fresh clone with ``build`` linked to
+an empty folder, started at 06:59 with nothing else running on the
+machine. The make was not stopped, paused or restarted, and no process of
+it was touched by hand. Every session that can take more than a few GB held
+its share of the 41 GB memory pool (``flow/memory.py``). Stage by stage,
+read from the databases' and logs' dates:
+
+=====================  ================  ======================================
+Stage                  Wall clock        Result
+=====================  ================  ======================================
+synthesis (4)          06:59 to 07:04    93,160 cells
+base floorplan to      to 07:31:04       clock tree 07:25:14
+global route
+derivative floorplan   to 07:29:24       stitched, clock tree and global route
+to global route                          databases equal byte for byte to
+(nice 10)                                compact-5's
+base detailed route    07:31 to          database equal byte for byte to
+(12 threads)           08:11:08          clean-8's
+base ECO (8 and 12)    to 08:57:11
+base final (8)         to 09:01:39       final DEF equal byte for byte to
+                                         release 1.0's
+derivative detailed    07:29 to          database equal byte for byte to
+route (12, nice 10)    09:00:07          compact-5's
+respin stage (4)       09:05 to          six rounds, no pause
+                       10:04:33
+respin names, final    to 10:10:51       final DEF equal byte for byte to
+                                         release 1.0's respin
+base checks, views     09:01 to 09:29    all passed
+base sign-off (8)      09:31 to 10:03    SIGNOFF PASS gre, 28 passed
+                                         (signoff-9)
+derivative ECO         10:08 to          started once the respin stage had
+(8 and 12, nice 10)    11:06:36          ended; final DEF equal byte for byte
+and final              11:12:12          to compact-5's
+respin checks, views   10:10 to 10:37    all passed
+respin sign-off (8)    10:37 to 11:12    SIGNOFF PASS gre_respin, 29 passed
+                                         (signoff-r7)
+derivative views and   11:12 to 11:41    all passed
+checks
+derivative sign-off    11:41 to 12:10    SIGNOFF PASS gre_compact, 28 passed
+(8)                                      (signoff-c3)
+=====================  ================  ======================================
+
+The make ended with exit status 0 at 12:10:51, 5 h 12 min after its
+start, and ``build/status`` held ``checks and sign-off passed`` for each of
+the three levels and ``views checked`` for each level's models::
+
+    make signoff: gre checks and sign-off passed
+    make signoff: gre_views views checked
+    make signoff: gre_respin checks and sign-off passed
+    make signoff: gre_respin_views views checked
+    make signoff: gre_compact checks and sign-off passed
+    make signoff: gre_compact_views views checked
+    memory peak 40.4 GB of 47.2 GB at 2026-12-26 10:46:56 (18571:flow/eco.tcl 14777:signoff/gre_respin.toml 3501:/var/cache/gre-rel9/signoff/gre_respin/timing/func/TT/sta.tcl 2867:/var/cache/gre-rel9/signoff/gre_respin/timing/shift/FF/sta.tcl 396:klayout.bin)
+
+The peak came with the derivative's ECO stage (20 GB share) beside the
+respin's sign-off (16 GB share), inside the 41 GB pool. No session printed
+the pool's wait message, which comes after a minute of waiting. Against
+clean-8, which needed the respin stage paused by hand for 32 minutes, the
+pool and the schedule ordered the derivative's ECO stage after the respin
+stage (10:08, once the respin stage's recipe had ended), and the whole make
+took 7 minutes longer. ``--record`` of the base's and the respin's sign-offs left
+their rows of runs/signoff.csv unchanged; the derivative's wrote its new
+figures (Sign-off passes, signoff-c3).
+
+Project checks
+--------------
+
+The base's and the respin's checks passed with clean-8's figures (above):
+spares 1,941 of 96,238 (2.02%), SLVT 27 cells, the scan shift of 130 bits
+over 1,297 cycles and its bypassed copy; the respin's 25 rewired spare cells
+(18 AO22 for change 1; NAND2, 2 AOI21, AND2, inverter and 2 spare scan
+flops for change 2), 198 rewired pins, 78 changed and 24 new nets, no base
+cell changed, 0 untouched nets with other wires, the broken copies
+failing, and the layer XOR with 11 metal or via layers changed. The
+derivative's: spares 1,983 of 93,390 (2.12%), every cell within 18.36 um
+of a full group, 21 AO22 and 10 NOR2 or inverters at the quantizer, 5
+spare flops at the result register; SLVT 31 of 93,390 (0.03%); the
+floorplan check with chains; its hold-buffer report; the scan shift of 135
+bits over 1,298 cycles and its bypassed copy. Each level's timing models
+passed ``views-check`` and each broken copy failed (Timing models against
+flat timing, views-3).
+
+Final DEFs and pictures
+-----------------------
+
+``sha256sum`` of the final DEFs in clean-9's build against those of
+clean-6 (release 1.0) and the development build of compact-5::
+
+    0029c24bd97c6da2f7ee24b65f8ee7b3c7dfdbf71b8164e8803c487774e1e270  clean-9 flow/final.def
+    0029c24bd97c6da2f7ee24b65f8ee7b3c7dfdbf71b8164e8803c487774e1e270  clean-6 flow/final.def
+    df882cf8e65a0eea92a5bdf5ace3b3b7b53232f4dacd8da47338e6177c271225  clean-9 respin/flow/final.def
+    df882cf8e65a0eea92a5bdf5ace3b3b7b53232f4dacd8da47338e6177c271225  clean-6 respin/flow/final.def
+    3e93a051e2d4bcd4771ea8a26d4ddbb958b8ff9ff09f4b915f6d4dad5a796773  clean-9 compact/flow/final.def
+    3e93a051e2d4bcd4771ea8a26d4ddbb958b8ff9ff09f4b915f6d4dad5a796773  compact-5 flow/final.def
+
+The base's detailed-route database equals clean-8's, and the derivative's
+stitched, clock-tree, global-route and detailed-route databases equal
+compact-5's, byte for byte (``cmp``). ``make picture`` in clean-9's clone
+after the make wrote ``runs/gre.png`` equal byte for byte to the committed
+file.
+
+Release run release-c3
+----------------------
+
+``signoff run signoff/gre_compact.toml --release --out
+build/release_gre_compact -j 8`` in clean-9's clone at 99b135a, from a
+script that waited for the derivative's result in the make (``checks and
+sign-off passed`` in ``build/status/gre_compact``, so that the make's
+``--record`` had written runs/signoff.csv) and took a 16 GB share of the
+make's memory pool. It ran from 12:11:07 to 12:40:21, after the make had ended,
+beside a CI run at nice 5, and ended with exit status 0::
+
+    SIGNOFF PASS gre_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal signoff-c3's (Sign-off passes).
+

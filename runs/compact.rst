@@ -319,3 +319,19 @@ and ``release_compact``) ended the same way, 28 checks passed and
 ``record`` failed, as their ``report.json`` files show. The project checks
 of compact-5 passed: 1,983 spare cells of 93,390 (2.12%), farthest cell
 18.36 um from a full group, 31 SLVT cells.
+
+compact-5 in release 1.2
+------------------------
+
+clean-9 (Clean runs) built the derivative again from an empty build folder
+at 99b135a. Its stitched, clock-tree, global-route and detailed-route
+databases and its final DEF are equal byte for byte to compact-5's, so the
+release carries compact-5's layout. ``flow/port_report.tcl`` at 99b135a
+(1 thread) on clean-9's final database and SPEF read the same figures as on
+compact-5 (table above): ``scan_in[0]`` +50.64 ps, ``scan_in[1]`` +58.66
+ps, the other scan inputs +333.44 ps or more, every scan output's slew
+within 72.54 ps at 10 fF and the other outputs' within 41.59 ps
+(``req_ready``). The sign-off inside the make, with ``--record``,
+passed 28 checks (signoff-c3, Sign-off passes); its extraction reads the
+scan ports' bound at +40.9 ps (``scan_in[0]``) and +48.9 ps
+(``scan_in[1]``), and the worst setup path is the clk path at +32.49 ps.

@@ -676,6 +676,83 @@ estimate.
      - not applicable
      - not applicable
      - not applicable
+   * - clean-9
+     - 99b135a
+     - ``make -j6 signoff`` from an empty build folder, not stopped,
+       paused or restarted, under the 41 GB memory pool: the three levels
+       to GDS and views, every project check and views check passed,
+       SIGNOFF PASS on each; final DEFs of gre and gre_respin equal release
+       1.0's, the derivative's equal to compact-5's; exit status 0 in
+       5 h 12 min, memory peak 40.4 GB
+     - +37.07 (signoff-9); derivative +32.49 (signoff-c3)
+     - 0
+     - +8.75 at FF; derivative +4.50 at FF
+     - 0
+     - 0 router markers, 0 unrouted nets, on both layouts
+     - 96,238; derivative 93,390
+     - 12,825; derivative 12,625 (sign-off placement figures)
+   * - signoff-9
+     - clean-9 at 99b135a
+     - ``signoff run signoff/gre.toml --record -j 8`` inside ``make
+       signoff``: SIGNOFF PASS, 28 passed (``record`` writes; the file
+       unchanged)
+     - +37.07 (SS, sign-off extraction); shift mode +0.93 ns
+     - 0
+     - +12.35 at SS, +11.42 at TT, +8.75 at FF
+     - 0
+     - DRC passes (92 windows), LVS passes; routing 0 violations
+     - 96,238
+     - 12,825 (sign-off placement figure)
+   * - signoff-r7
+     - clean-9 at 99b135a
+     - ``signoff run signoff/gre_respin.toml --record -j 8`` inside
+       ``make signoff``: SIGNOFF PASS, 29 passed (``record`` writes; the
+       file unchanged)
+     - +37.06 (SS, sign-off extraction); shift mode +0.93 ns
+     - 0
+     - +12.35 at SS, +11.42 at TT, +8.76 at FF
+     - 0
+     - DRC passes, LVS passes; routing 0 violations; ``frozen`` 0 changes
+     - 96,238
+     - 12,825 (sign-off placement figure)
+   * - signoff-c3
+     - clean-9 at 99b135a
+     - ``signoff run signoff/gre_compact.toml --record -j 8`` inside
+       ``make signoff``: SIGNOFF PASS, 28 passed (``record`` writes the
+       derivative's new setup, hold, power, wire and area figures)
+     - +32.49 clk, scan ports' bound +40.9 (``scan_in[0]``) and +48.9
+       (``scan_in[1]``) (SS, sign-off extraction); shift mode +0.96 ns
+     - 0
+     - +12.53 at SS, +16.67 at TT, +4.50 at FF
+     - 0
+     - DRC passes (69 windows), LVS passes; routing 0 violations
+     - 93,390
+     - 12,625 (sign-off placement figure)
+   * - release-c3
+     - clean-9 at 99b135a
+     - ``signoff run signoff/gre_compact.toml --release``, 8 cores, from
+       12:11:07 to 12:40:21: SIGNOFF PASS, 29 passed, ``record`` 16 of 16
+     - +32.49 clk, scan ports' bound +40.9 and +48.9 (SS, sign-off
+       extraction)
+     - 0
+     - +4.50 at FF
+     - 0
+     - DRC passes (69 windows), LVS passes
+     - 93,390
+     - 12,625 (sign-off placement figure)
+   * - views-3
+     - clean-9 at 99b135a
+     - timing models of the three levels written and checked inside
+       ``make signoff``; ``views-check`` passes at SS, TT and FF on each,
+       no model slack more than 0.08 ps optimistic; each broken copy
+       fails (153, 154 and 189 optimistic slacks)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
 
 Records, by title:
 
@@ -686,10 +763,11 @@ Records, by title:
 - Sign-off passes: signoff-1, route-2, eco-1, signoff-2, eco-2, signoff-3,
   the flow's +17.0 ps report, signoff-5, signoff-r2, release-1, signoff-6,
   signoff-r4, release-2, signoff-7, signoff-r5, release-r1, release 1.0,
-  signoff-c1, release-c1, signoff-8, signoff-c2, signoff-r6, release-c2 and
-  release 1.1.
+  signoff-c1, release-c1, signoff-8, signoff-c2, signoff-r6, release-c2,
+  release 1.1, signoff-9, signoff-r7, signoff-c3, release-c3 and release
+  1.2.
 - Clean runs: clean-1 with signoff-4, clean-2 to clean-5, clean-6 with
-  respin-9, clean-7, clean-8 and plumb-1.
+  respin-9, clean-7, clean-8, plumb-1 and clean-9.
 - Respin gre_respin: respin-1 to respin-8 with signoff-r1 to signoff-r4.
 - Compact derivative gre_compact: compact-1 onward.
 - Timing models against flat timing: views-1 onward.

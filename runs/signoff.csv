@@ -14,19 +14,19 @@ gre,synth_cells,93160
 gre,timed_endpoints,42693
 gre,wire_length_um,452362
 gre_compact,bench_cycles_per_group,576
-gre_compact,cell_area_um2,12629
+gre_compact,cell_area_um2,12625.2
 gre_compact,core_area_um2,30576.5
 gre_compact,die_area_um2,32147.9
 gre_compact,excepted_endpoints,634
 gre_compact,exceptions,12
-gre_compact,hold_slack_ns,0.008082
+gre_compact,hold_slack_ns,0.004499
 gre_compact,max_delays_ns,1.25
 gre_compact,period_ns,1.25
-gre_compact,power_mw,75.902
-gre_compact,setup_slack_ns,0.000281
+gre_compact,power_mw,75.9227
+gre_compact,setup_slack_ns,0.032493
 gre_compact,synth_cells,93160
 gre_compact,timed_endpoints,42699
-gre_compact,wire_length_um,454208
+gre_compact,wire_length_um,457809
 gre_respin,bench_cycles_per_group,576
 gre_respin,cell_area_um2,12824.8
 gre_respin,core_area_um2,43259.6

@@ -741,3 +741,92 @@ are equal byte for byte to release 1.0's. The make was not stopped or
 restarted; its respin stage was paused by hand for 32 minutes to keep the
 machine's memory (Clean runs). Every figure that involves an SRAM
 rests on the typical-only fakeram views and is an estimate.
+
+Sign-offs of clean-9 (signoff-9, signoff-c3, signoff-r7)
+--------------------------------------------------------
+
+All three ran inside ``make -j6 signoff`` of clean-9 at 99b135a (Clean
+runs), ``--record`` with 8 cores each, each under a 16 GB share of the
+memory pool: gre (signoff-9) from 09:31 to 10:03, gre_respin (signoff-r7)
+from 10:37 to 11:12, gre_compact (signoff-c3) from 11:41 to 12:10. The
+DRC deck ran on 92 of the base's 459 windows and on 69 of the
+derivative's 345. Each check with its items, as the tool printed it:
+
+=============  ==================  ==================  ==================
+Check          gre                 gre_compact         gre_respin
+               (signoff-9)         (signoff-c3)        (signoff-r7)
+=============  ==================  ==================  ==================
+lock           PASS 3 of 3         PASS 3 of 3         PASS 2 of 2
+size           PASS 2 of 2         PASS 2 of 2         PASS 2 of 2
+structure      PASS 7 of 7         PASS 7 of 7         PASS 7 of 7
+design         PASS 14 of 14       PASS 14 of 14       PASS 14 of 14
+bench          PASS 14 of 14       PASS 14 of 14       PASS 16 of 16
+coverage       PASS 3 of 3         PASS 3 of 3         PASS 3 of 3
+mutants        PASS 2 of 2         PASS 2 of 2         PASS 2 of 2
+crossings      PASS 7 of 7         PASS 7 of 7         PASS 7 of 7
+equiv          PASS 6 of 6         PASS 6 of 6         PASS 6 of 6
+rtl            PASS 7 of 7         PASS 7 of 7         PASS 7 of 7
+gatesim        PASS 20 of 20       PASS 20 of 20       PASS 24 of 24
+frozen         N/A                 N/A                 PASS 7 of 7
+placement      PASS 4 of 4         PASS 4 of 4         PASS 4 of 4
+macros         PASS 11 of 11       PASS 11 of 11       PASS 11 of 11
+grid           PASS 7 of 7         PASS 7 of 7         PASS 7 of 7
+lvs            PASS 7 of 7         PASS 7 of 7         PASS 7 of 7
+drc            PASS 3 of 3         PASS 3 of 3         PASS 3 of 3
+routing        PASS 6 of 6         PASS 6 of 6         PASS 6 of 6
+antenna        N/A                 N/A                 N/A
+power          PASS 4 of 4         PASS 4 of 4         PASS 4 of 4
+ir             PASS 2 of 2         PASS 2 of 2         PASS 2 of 2
+parasitics     PASS 3 of 3         PASS 3 of 3         PASS 3 of 3
+electrical     PASS 13 of 13       PASS 13 of 13       PASS 13 of 13
+slack          PASS 39 of 39       PASS 39 of 39       PASS 39 of 39
+corners        PASS 11 of 11       PASS 11 of 11       PASS 11 of 11
+clocks         PASS 16 of 16       PASS 16 of 16       PASS 16 of 16
+exceptions     PASS 3 of 3         PASS 3 of 3         PASS 3 of 3
+constrained    PASS 19 of 19       PASS 19 of 19       PASS 19 of 19
+sdc            PASS 23 of 23       PASS 23 of 23       PASS 23 of 23
+goals          PASS 3 of 3         PASS 2 of 2         PASS 3 of 3
+rebuilt        N/A                 N/A                 N/A
+levels         N/A                 N/A                 N/A
+faults         N/A                 N/A                 N/A
+record         N/A, written        N/A, written        N/A, written
+verdict        SIGNOFF PASS, 28    SIGNOFF PASS, 28    SIGNOFF PASS, 29
+               passed              passed              passed
+=============  ==================  ==================  ==================
+
+signoff-9's figures equal signoff-8's: setup +37.07 ps at SS
+(``u_reduce/prod_i[24]``), +172.2 ps at TT, +246.2 ps at FF, shift +0.93
+ns; hold +12.35 ps at SS, +11.42 ps at TT, +8.75 ps at FF; power 75.83 mW
+(estimate: typical-only fakeram views); 452,362 um of wire; die 45,125 um2.
+signoff-r7's equal signoff-r6's: setup +37.06 ps at SS, +173.5 ps at TT,
++246.2 ps at FF, shift +0.93 ns; hold +12.35 ps at SS, +11.42 ps at TT,
++8.76 ps at FF; ``frozen`` 0 changes in each of its 7 items; power 75.83 mW
+(estimate); 452,753 um of wire. ``--record`` of these two left their rows
+of runs/signoff.csv unchanged.
+
+signoff-c3 gives the derivative's figures on its new scan-port stitch
+(compact-5's layout): in func mode at SS the worst setup path is a clk
+path, +32.49 ps (``g_lane[1].u_lane/new_i[2]`` to
+``g_lane[1].u_lane/p1_ii_low[22]``); the scan ports under their 1.25 ns
+bound follow at +40.9 ps (``scan_in[0]``) and +48.9 ps (``scan_in[1]``),
+against +0.28 ps in signoff-c2; clk_ing +827.4 ps; +183.0 ps at TT and
++260.7 ps at FF, where ``scan_in[0]`` leads; shift +0.96 ns. Hold +12.53
+ps at SS, +16.67 ps at TT and +4.50 ps at FF (the SI pin of
+``g_lane[1].u_lane/p2_q[8]``, signoff-c2 +8.08 ps) in both modes. IR drop
+0.67% on VDD and 0.72% on VSS, power 75.92 mW (estimate), 457,809 um of
+wire (signoff-c2 454,208), die 32,148 um2. ``--record`` wrote the
+derivative's changed figures into runs/signoff.csv: setup 0.000281 to
+0.032493 ns, hold 0.008082 to 0.004499 ns, power 75.902 to 75.9227 mW,
+wire 454,208 to 457,809 um and cell area 12,629 to 12,625.2 um2.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 99b135a (named by commit; the repository carries no
+tag). At that commit one ``make -j6 signoff`` from an empty build folder
+(clean-9, Clean runs) built gre, gre_respin and gre_compact, passed every
+project check and each level's timing-model check, and gave SIGNOFF PASS
+on each (signoff-9, signoff-r7 and signoff-c3); ``signoff run --release`` passed on gre_compact (release-c3, Clean runs). The
+final DEFs of gre and gre_respin are equal byte for byte to release 1.0's.
+The make was not stopped, paused or restarted. Every figure that involves
+an SRAM rests on the typical-only fakeram views and is an estimate.

@@ -123,3 +123,48 @@ with 153 optimistic slacks, where the real models pass with none::
 
 Not checked: the models were not read at a level above, and clean-9 is to
 write and check them again from its own netlists.
+
+views-3: the models of release 1.2
+----------------------------------
+
+``make -j6 signoff`` of clean-9 at 99b135a (Clean runs) wrote the models of
+the three levels from their own netlists and SPEF files, each level's
+``views`` session under a 10 GB share of the memory pool, and ran each
+level's ``views-check`` and its broken copy. The models of ``gre`` and
+``gre_respin`` are equal byte for byte to views-2's (plumb-1's build). The
+``write_timing_model`` files that they start from
+(``views/model/gre_CORNER_base.lib``) of the base hold the same lines as
+plumb-1's, eight of them in another order (``diff`` of the files, and
+``cmp`` of the sorted files); the libraries made from them are the same. The derivative's models are new, since its
+layout now carries the scan-port stitch of compact-5. The most pessimistic
+model slacks against flat timing, in ps, as each level's
+``logs/views_check.log`` gives them (no model slack was optimistic by more
+than 0.08 ps):
+
+===========  ======  ======================  ======================  ======
+Level        Corner  Hold, inputs            Setup, inputs           Slacks
+===========  ======  ======================  ======================  ======
+gre          SS      13.70 ``ing_valid``     1.05 ``rst_ing_n``      496
+gre          TT      8.74 ``ing_valid``      1.04 ``rst_ing_n``      496
+gre          FF      5.94 ``ing_valid``      1.18 ``rst_ing_n``      496
+gre_respin   SS      13.70 ``ing_valid``     1.05 ``rst_ing_n``      498
+gre_respin   TT      8.74 ``ing_valid``      1.04 ``rst_ing_n``      498
+gre_respin   FF      5.94 ``ing_valid``      1.18 ``rst_ing_n``      498
+gre_compact  SS      12.01 ``ing_valid``     0.74 ``ing_data[127]``  496
+gre_compact  TT      7.69 ``ing_valid``      0.73 ``ing_data[127]``  496
+gre_compact  FF      5.33 ``ing_valid``      0.68 ``rst_ing_n``      496
+===========  ======  ======================  ======================  ======
+
+The derivative's worst input hold pessimism fell from 16.24 ps
+(``req_data[63]``, views-2 on compact-3) to 12.01 ps, and its scan inputs
+no longer lead the list. The broken copies failed with 153 (``gre``),
+154 (``gre_respin``) and 189 (``gre_compact``) optimistic slacks.
+
+The broken copy writes its files into the same ``views/check`` folder as
+the real check, so after ``make signoff`` that folder's ``report.txt``
+holds the broken copy's report and the real figures stand only in
+``logs/views_check.log``. Since e59b26e the broken copy writes into
+``views/check_bad`` (``VIEWS_CHECK_DIR``); release 1.2 has the old
+behaviour.
+
+Not checked: the models were not read at a level above.
