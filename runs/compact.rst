@@ -335,3 +335,26 @@ within 72.54 ps at 10 fF and the other outputs' within 41.59 ps
 passed 28 checks (signoff-c3, Sign-off passes); its extraction reads the
 scan ports' bound at +40.9 ps (``scan_in[0]``) and +48.9 ps
 (``scan_in[1]``), and the worst setup path is the clk path at +32.49 ps.
+
+The scan ports in shift mode. ``flow/port_report.tcl`` at 33492d4 with
+``PORT_REPORT_MODE=shift`` (1 thread each, at SS with the flow's
+extraction) on the final databases of clean-9's base, of clean-8's
+derivative (compact-3, release 1.1) and of clean-9's derivative (compact-5,
+release 1.2). The report lifts the case analysis on ``scan_en`` so that
+the gated registers are timed; the figures of ``scan_en`` itself are void
+and left out. Worst figures over the eight ports of each kind, in ps:
+
+=================================  ======================  ======================  ======================
+Figure                             gre (clean-9)           compact-3 (clean-8)     compact-5 (clean-9)
+=================================  ======================  ======================  ======================
+``scan_in`` setup slack            +4,645.78 (``[3]``)     +4,661.42 (``[4]``)     +4,668.10 (``[4]``)
+``scan_in`` hold slack             +16.60 (``[2]``)        +62.02 (``[0]``)        +46.91 (``[1]``)
+``scan_out`` setup slack           +4,595.45 (``[7]``)     +4,682.60 (``[6]``)     +4,688.48 (``[0]``)
+``scan_out`` hold slack            +117.02 (``[3]``)       +71.50 (``[7]``)        +77.47 (``[1]``)
+``scan_out`` slew at 10 fF         737.89 (``[7]``)        564.44 (``[6]``)        72.54 (``[7]``)
+=================================  ======================  ======================  ======================
+
+Every scan port meets its shift-mode bounds with more than 16 ps of hold
+and 4.5 ns of setup on all three layouts. The stitch of compact-5 changes
+shift timing little; its gain is the output slew and the func-mode bound
+of ``scan_in[1]`` (table above).
