@@ -79,7 +79,8 @@ The block keeps two 4-bit exponents for each user:
   that beat. At a write of any other quad it becomes the smaller of its value
   and the beat's leading-sign count.
 - The committed exponent takes the new running exponent at every write of
-  quad 15.
+  quad 15. At a write of quads 1 to 14 it becomes the smaller of its value and
+  the beat's leading-sign count.
 
 The leading-sign count of a 16-bit value is the number of bits below the sign
 bit that equal the sign bit, from 0 to 15. A beat's count is the smallest over
@@ -89,13 +90,17 @@ the committed exponent. Both are 0 after a core reset.
 A member's exponent is taken once, at the start of its first pass (see the
 specification, Pass schedule), and kept with the member.
 
-A load that writes quad 0 first and quad 15 last, with the other quads in any
-order between, is covered at every moment: until quad 15 lands the committed
-exponent still covers the old quads and the running exponent the new ones. A
-partial load that writes neither quad 0 nor quad 15 is covered as well. A
-load in any other order is stored, but the exponent can then miss a quad (for
-example, quad 15 first at a low level and quad 7 later at a high one), so the
-first pass can overflow. Such loads are outside the supported use.
+The exponent covers a stored quad if the quad's leading-sign count is e or
+more. Every stored quad is covered at every moment, with one exception. A
+write of quad 15 sets the committed exponent from the quads written since the
+last write of quad 0 alone, so a quad that was not written between those two
+writes can be missed, and the first pass can then overflow. A load that
+writes quad 0 first and quad 15 last, with the other quads in any order
+between, is therefore covered at every moment. So are a partial load that
+writes neither quad 0 nor quad 15 and a load that a reset cut short, once it
+is repeated from quad 0. A write of quad 15 that follows a write of quad 0
+without writes of quads 1 to 14 between them (for example, a partial load of
+quads 0 and 15) is outside the supported use.
 
 Write order and groups in flight
 --------------------------------
@@ -115,8 +120,12 @@ overlaps a load of one of its users, the order is free: each member scores a
 channel made of whole quads of the two loads, and its exponent covers both.
 A load of one beat thus leaves exactly two outcomes for a member on that
 user: the old channel with the old exponent, or the new channel with the new
-exponent. Rewriting a user with the data that it already holds never changes
-a result.
+exponent. Rewriting a user with the data that it already holds changes no
+result until its quad 15 is written. From then on e is the smallest
+leading-sign count of the user's quads. That is above the exponent before the
+rewrite only if a partial load has replaced every quad with the smallest
+count since the user's last load, because the exponents rise only at writes
+of quad 0 and quad 15.
 
 Ingest queue
 ------------
@@ -160,9 +169,19 @@ that waits with ``req_valid`` at 1 is accepted at the end of that cycle, at
 clk edge A. If the context of the following slot is free, that group is taken
 at edge A + 15, the hold for its first pass ends at edge A + 33, and a head
 beat that no other pass holds leaves the head register at edge A + 34 if its
-bank is free. Single-member groups on one user, sent back to back in this way,
-keep a first pass on that user in every slot, so the user's beats wait until
-the last of these holds ends.
+bank is free.
+
+A head beat that is still held when a hold on its user ends has waited
+through one hold. Until it leaves, no first pass on its user starts. At the
+end of a slot, the context that owns the next slot takes no group whose
+member 0 is that user, and a busy context whose next pass is the first pass
+of a member on that user waits, so the next slot is left idle. The hold that
+still applies ends with the second cycle of the idle slot, and the beat
+leaves the head register at the end of the third if its bank is free. A head
+beat thus waits for at most two holds and leaves at most 35 clk cycles after
+the first of them starts. Single-member groups on one user, sent back to
+back, lose one slot in this way for each of that user's beats that waits
+through a hold.
 
 Request packets
 ---------------

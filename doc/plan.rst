@@ -60,8 +60,10 @@ passes 1 and 2, and so on up to member K pass K. In pass p of member k:
 
 In cycle t of a pass (t = 0 to 15), lane l handles antenna 4t + l. A context
 starts a new group in its first slot after the previous one ends, so slots are
-never left empty while groups are waiting. A context whose partner is idle
-still waits one slot between its own passes.
+never left empty while groups are waiting, except for a slot in which a first
+pass waits for an ingest beat on its user (see the interface specification,
+Ingest queue). A context whose partner is idle still waits one slot between
+its own passes.
 
 Numerics
 --------

@@ -78,6 +78,8 @@ module gre #(
   logic [1:0]        chan_busy;
   logic [1:0]        hold_valid;
   logic [9:0]        hold_user;
+  logic              waited_valid;
+  logic [4:0]        waited_user;
   logic [4:0]        exp_user;
   logic [3:0]        exp_value;
   logic              issue_valid;
@@ -127,6 +129,8 @@ module gre #(
     .hold_user     (hold_user),
     .exp_user      (exp_user),
     .exp_value     (exp_value),
+    .waited_valid  (waited_valid),
+    .waited_user   (waited_user),
     .issue_valid   (issue_valid),
     .issue_ctx     (issue_ctx),
     .issue_norm    (issue_norm),
@@ -178,6 +182,8 @@ module gre #(
     .chan_busy      (chan_busy),
     .hold_valid     (hold_valid),
     .hold_user      (hold_user),
+    .waited_valid   (waited_valid),
+    .waited_user    (waited_user),
     .chan_wr_en     (chan_wr_en),
     .chan_wr_bank   (chan_wr_bank),
     .chan_wr_addr   (chan_wr_addr),

@@ -13,6 +13,8 @@ module gre_ingest (
   input  logic [1:0]   chan_busy,
   input  logic [1:0]   hold_valid,
   input  logic [9:0]   hold_user,
+  output logic         waited_valid,
+  output logic [4:0]   waited_user,
   output logic         chan_wr_en,
   output logic         chan_wr_bank,
   output logic [7:0]   chan_wr_addr,
@@ -242,13 +244,36 @@ module gre_ingest (
   assign head_user = head_entry[136:132];
   assign head_quad = head_entry[131:128];
 
-  assign head_hold = (hold_valid[0] & (hold_user[4:0] == head_user)) | (hold_valid[1] & (hold_user[9:5] == head_user));
+  // hold x names the user of a valid head beat
+  logic [1:0] head_named;
+  logic [1:0] head_named_reg;
+  logic       head_waited;
+
+  assign head_named[0] = head_valid & hold_valid[0] & (hold_user[4:0] == head_user);
+  assign head_named[1] = head_valid & hold_valid[1] & (hold_user[9:5] == head_user);
+  assign head_hold = |head_named;
   assign chan_wr_en = head_valid & !chan_busy[head_quad[0]] & !head_hold & !read_rst;
   assign chan_wr_bank = head_quad[0];
   assign chan_wr_addr = {head_user, head_quad[3:1]};
   assign chan_wr_data = head_entry[127:0];
 
   assign head_load = !queue_empty & (!head_valid | chan_wr_en) & !read_rst;
+
+  // A head beat that is still held when a hold on its user ends has waited through one hold.
+  // The sequencer then starts no first pass on that user until the beat has been written, so
+  // the hold that still applies is the last one that the beat waits for.
+  always_ff @(posedge clk) begin
+    if (read_rst) begin
+      head_named_reg <= 2'b00;
+      head_waited <= 1'b0;
+    end else begin
+      head_named_reg <= head_named;
+      head_waited <= head_valid & !chan_wr_en & (head_waited | |(head_named_reg & ~hold_valid));
+    end
+  end
+
+  assign waited_valid = head_waited;
+  assign waited_user = head_user;
 
   always_ff @(posedge clk) begin
     if (read_rst) begin
@@ -315,6 +340,8 @@ module gre_ingest (
         user_running <= running_new;
         if (head_quad == 4'd15) begin
           user_committed <= running_new;
+        end else if (head_quad != 4'd0 && head_count < user_committed) begin
+          user_committed <= head_count;
         end
       end
     end

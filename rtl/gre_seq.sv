@@ -20,6 +20,8 @@ module gre_seq (
   output logic [9:0]         hold_user,
   output logic [4:0]         exp_user,
   input  logic [3:0]         exp_value,
+  input  logic               waited_valid,
+  input  logic [4:0]         waited_user,
 
   // element issue to the lanes
   output logic               issue_valid,
@@ -153,9 +155,16 @@ module gre_seq (
   logic        pick_energy;
   logic        pick_last;
 
+  // no first pass starts on the user of a head beat that has waited through one hold: the
+  // slot stays idle, and the beat leaves when the hold that still applies ends
+  logic pending_blocked;
+  logic ctx_blocked;
+
   assign next_ctx = !slot_ctx;
-  assign take_group = slot_end && !ctx_busy[next_ctx] && pending_valid && entry_free;
-  assign pick_run = ctx_busy[next_ctx] || take_group;
+  assign pending_blocked = waited_valid && pending_users[4:0] == waited_user;
+  assign ctx_blocked = waited_valid && ctx_pass[next_ctx] == 3'd0 && ctx_users[next_ctx][4:0] == waited_user;
+  assign take_group = slot_end && !ctx_busy[next_ctx] && pending_valid && entry_free && !pending_blocked;
+  assign pick_run = (ctx_busy[next_ctx] && !ctx_blocked) || take_group;
   assign pick_users = take_group ? pending_users : ctx_users[next_ctx];
   assign pick_size = take_group ? pending_size : ctx_size[next_ctx];
   assign pick_member = take_group ? 3'd0 : ctx_member[next_ctx];
