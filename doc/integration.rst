@@ -19,7 +19,10 @@ Pin            Frequency   Source and relation
 Both clocks must run while either reset is low. Each reset pin is
 synchronized inside the block in both domains, so either may be driven
 asynchronously, but it must stay low for at least 24 ns. The outcomes of each
-reset are in the interface specification (Resets). In scan test both clocks
+reset are in the interface specification (Resets). The scheduler must be in
+reset while ``rst_n`` is low, and the estimator while ``rst_ing_n`` is low,
+because ``req_ready`` and ``res_valid`` fall with ``rst_n``, and ``ing_ready``
+with ``rst_ing_n``, at no fixed point of their clock. In scan test both clocks
 run at 100 MHz and ``test_mode`` makes the reset pins act directly.
 
 Port budgets

@@ -67,8 +67,8 @@ incomplete scores a mixture of the old and new quads.
 
 A full channel set is 512 beats. The port accepts one beat in every clk_ing
 cycle while the ingest queue has room (see Ingest queue). ``ing_ready`` is 0
-during either reset and for at most 3 clk_ing cycles after the ingest side
-leaves reset.
+while ``rst_ing_n`` is low and, in a core reset, from the fourth clk_ing edge
+after ``rst_n`` falls (see Resets).
 
 Block exponent
 --------------
@@ -115,7 +115,8 @@ enters the pass.
 
 A group sees a load completely if the group is accepted on the request port at
 least 256 clk cycles after the last beat of the load was accepted on the
-ingest port and no ingest beat was accepted in between. For a group that
+ingest port and no ingest beat was accepted in between, and clk_ing has given
+at least one edge after that beat. For a group that
 overlaps a load of one of its users, the order is free: each member scores a
 channel made of whole quads of the two loads, and its exponent covers both.
 A load of one beat thus leaves exactly two outcomes for a member on that
@@ -268,7 +269,15 @@ a longer one can finish first. Up to four results wait inside the block while
 pending group register is full, holds ``req_ready`` at 0. A word on
 ``res_data`` stays unchanged while ``res_valid`` is 1 and ``res_ready`` is 0.
 Every group that is accepted returns exactly one result unless a core reset
-drops it.
+drops it. Outside resets, ``req_ready`` is 1 exactly while the pending group
+register is empty, and only a group fills it.
+
+With ``res_ready`` at 1 and no earlier word waiting, ``res_valid`` rises for a
+group's word just after clk edge T + 32(P - 1) + 41. Here T is the edge at
+which the group is taken from the pending register (A + 15 in Ingest queue),
+and P is the group's number of passes. The figure holds for both revisions
+and every group size. Each later first pass of the group that waits for an
+ingest beat (see Ingest queue) adds 32 cycles.
 
 Configuration packets and reserved packets are accepted whenever
 ``req_ready`` is 1 and never wait for groups in flight.
@@ -278,7 +287,9 @@ Resets
 
 Both resets are active low. Each may be asserted at any time, in any phase of
 either clock, and must be held low for at least 24 ns, which covers 10 cycles
-of clk_ing and 19 of clk. Both clocks must run during a reset.
+of clk_ing and 19 of clk. Below the rated frequencies a reset must also span
+at least 19 clk cycles and 10 clk_ing cycles. Both clocks must run during a
+reset. Either may stop at other times.
 
 =================  ============================================================
 Reset              Outcome
@@ -299,13 +310,15 @@ both               Both outcomes above.
 =================  ============================================================
 
 A port accepts no transfer while the logic behind it is in reset. After the
-pin rises, ``req_ready`` can first be 1 in the third clk cycle and
-``ing_ready`` in the fourth clk_ing cycle. An access in the first cycle in which
-ready is 1 is accepted and processed normally. A load that a reset cut
+pin rises, ``req_ready`` and ``ing_ready`` are 0 at the first three edges of
+their own clock, and the first transfer can take place at the fourth. An
+access in the first cycle in which ready is 1 is accepted and processed
+normally. A load that a reset cut
 short must be repeated from quad 0 for the user's data to be complete.
 
 Stored channels are not cleared by any reset. A group that reads a user that
-was never loaded after power-up returns a result with an undefined score.
+was never loaded after power-up returns a result whose score and range flag
+are undefined; in the respin it can also set the low-energy status.
 
 Test mode
 ---------

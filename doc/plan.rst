@@ -148,11 +148,13 @@ Rate unit
   (48 bit/s/Hz), and the score, the sum of up to eight terms, fits in 24 bits.
 
 Error bound
-  For channels from 2^6 to 2^15 of full scale, with random complex Gaussian
-  users and groups of up to eight, every in-range result's score must lie
-  within 0.05 bit/s/Hz per member of double-precision modified Gram-Schmidt with
-  the same SNR scale, for members whose exact residual energy is above the
-  reciprocal's range. The reference model's own sweep measures the margin
+  For users whose I and Q components are independent Gaussian values with a
+  standard deviation of 2^L/4, L from 6 to 15, at an SNR of 0 to 30 dB per
+  antenna (S x 2^(2L-3) from 1 to 1000), and groups of up to eight, every
+  in-range result's score must lie within 0.05 bit/s/Hz per member of
+  double-precision modified Gram-Schmidt with the same SNR scale, for members
+  whose exact residual energy times 4^(e-4) is at least 2^10. The reference
+  model's own sweep measures the margin
   (see Verification).
 
 Pipeline and the coefficient loop
