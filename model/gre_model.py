@@ -270,6 +270,8 @@ class GreModel:
             self.running[user] = min(self.running[user], count)
         if quad == 15:
             self.committed[user] = self.running[user]
+        elif quad != 0:
+            self.committed[user] = min(self.committed[user], count)
         channel = list(self.channels[user])
         channel[4 * quad:4 * quad + 4] = antennas
         self.channels[user] = channel

@@ -144,6 +144,73 @@ class Exponent(unittest.TestCase):
         self.assertEqual((model.snr_mant, model.snr_shift), (32768, 40))
         self.assertEqual(model.channels[2][0], (100, 100))
 
+    def test_partial_quad_lowers_committed(self):
+        model = GreModel()
+        load(model, 7, [(100, -100)] * 64)
+        load(model, 7, [(16000, 5)] * 64, [5])
+        self.assertEqual((model.running[7], model.committed[7]), (1, 1))
+        load(model, 7, [(100, -100)] * 64, [0])
+        self.assertEqual((model.running[7], model.committed[7], model.exponent(7)), (8, 1, 1))
+
+    def test_quad_zero_keeps_committed(self):
+        model = GreModel()
+        load(model, 4, [(100, 100)] * 64)
+        load(model, 4, [(16000, 0)] * 64, [0])
+        self.assertEqual((model.running[4], model.committed[4]), (1, 8))
+
+    def test_quad_fifteen_sets_committed(self):
+        # quads 0 and 15 alone are outside the supported use, and quad 15 raises the exponent
+        model = GreModel()
+        load(model, 4, [(16000, 0)] * 64)
+        load(model, 4, [(3, -3)] * 64, [0, 15])
+        self.assertEqual((model.running[4], model.committed[4], model.exponent(4)), (13, 13, 13))
+
+    def test_cut_load_repeated(self):
+        model = GreModel()
+        cut = [(100, 100)] * 4 + [(-16000, 200)] * 20 + [(100, 100)] * 40
+        load(model, 9, [(100, 100)] * 64)
+        load(model, 9, cut, range(6))
+        load(model, 9, cut, [0])
+        self.assertEqual((model.running[9], model.committed[9], model.exponent(9)), (8, 1, 1))
+
+    def test_rewrite_keeps_result_until_quad_15(self):
+        model = GreModel()
+        load(model, 3, random_channel(random.Random(5), 128))
+        load(model, 3, [(12000, -14000)] * 64, [5])
+        held = list(model.channels[3])
+        word = group_word([3], 1)
+        before = model.request(word)
+        for quad in range(16):
+            load(model, 3, held, [quad])
+            self.assertEqual(model.request(word), before, quad)
+        self.assertEqual(model.exponent(3), 1)
+
+    def test_supported_orders_cover_every_quad(self):
+        # full loads, partial loads of quads 1 to 14 and loads cut after quad 0, in a random mix
+        rng = random.Random(29)
+        model = GreModel()
+        for user in range(2):
+            load(model, user, random_channel(rng, 64))
+        for _ in range(400):
+            user = rng.randrange(2)
+            middle = rng.sample(range(1, 15), 14)
+            kind = rng.randrange(3)
+            if kind == 0:
+                quads = [0] + middle + [15]
+            elif kind == 1:
+                quads = middle[:rng.randint(1, 14)]
+            else:
+                quads = [0] + middle[:rng.randint(0, 13)]
+            sigma = 2 ** rng.randint(0, 12)
+            for quad in quads:
+                channel = [(max(-32768, min(32767, i)), max(-32768, min(32767, q)))
+                           for i, q in random_channel(rng, sigma)]
+                load(model, user, channel, [quad])
+                stored = model.channels[user]
+                counts = [min(leading_signs(x, 16) for antenna in stored[4 * q:4 * q + 4] for x in antenna)
+                          for q in range(16)]
+                self.assertLessEqual(model.exponent(user), min(counts), (kind, quad))
+
 
 class Requests(unittest.TestCase):
     def setUp(self):
