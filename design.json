@@ -37,7 +37,8 @@
       "+test=reset_core +seed=7",
       "+test=reset_ingest +seed=8",
       "+test=reset_both +seed=9",
-      "+test=mixed +seed=10"
+      "+test=mixed +seed=10",
+      "+test=exponent +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

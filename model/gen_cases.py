@@ -569,6 +569,156 @@ def case_reset_both(case):
     reset_case(case, OP_BOTH_RESETS)
 
 
+def mgs_score(channels, snr_mant, snr_shift):
+    """Double-precision modified Gram-Schmidt of the stored channels, in bit/s/Hz."""
+    scale = snr_mant * 2.0 ** -snr_shift
+    basis = []
+    total = 0.0
+    for channel in channels:
+        v = [complex(i_part, q_part) for i_part, q_part in channel]
+        for q in basis:
+            norm = sum(abs(x) ** 2 for x in q)
+            if norm > 0:
+                c = sum(x.conjugate() * y for x, y in zip(q, v)) / norm
+                v = [y - c * x for x, y in zip(q, v)]
+        basis.append(v)
+        total += math.log2(1 + scale * sum(abs(y) ** 2 for y in v))
+    return total
+
+
+def checked_group(case, users):
+    """A group whose score must be in range and within the error bound of double-precision MGS."""
+    detail = case.group(users)
+    exact = mgs_score([case.model.channels[user] for user in users], case.model.snr_mant,
+                      case.model.snr_shift)
+    assert not detail["range_flag"]
+    assert abs(detail["score"] / 256 - exact) <= 0.05 * len(users), (users, detail["score"] / 256, exact)
+    return detail
+
+
+def loud_quad(rng, low=12000, high=16000):
+    return [tuple(rng.choice((-1, 1)) * rng.randint(low, high) for _ in range(2)) for _ in range(4)]
+
+
+def with_quads(channel, quads, antennas):
+    channel = list(channel)
+    for quad in quads:
+        channel[4 * quad:4 * quad + 4] = antennas
+    return channel
+
+
+def send_quads(case, user, quads, channel):
+    for quad in quads:
+        case.beat(user, quad, channel)
+    case.barrier()
+
+
+def case_exponent(case):
+    rng = case.rng
+    channels = random_levels_channels(rng, [rng.randint(8, 12) for _ in range(USERS)])
+    case.load_all(channels)
+    case.barrier()
+
+    # quad 5 near full scale, then the next load's quad 0 at the old level
+    case.config_scale(scale_for(9, 10))
+    user = 7
+    channels[user] = gaussian_channel(rng, 9)
+    case.load(user, channels[user])
+    case.barrier()
+    channel = with_quads(channels[user], [5], loud_quad(rng))
+    checked_group(case, [user])
+    case.barrier()
+    send_quads(case, user, [5, 0], channel)
+    assert case.model.exponent(user) == channel_exponent(channel)
+    checked_group(case, [user])
+    checked_group(case, [3, user])
+    case.barrier()
+    case.load(user, channels[user])
+    case.barrier()
+
+    # a load cut by an ingest reset after quad 5, then repeated from quad 0
+    user = 12
+    channel = gaussian_channel(rng, 9)
+    for quad in range(1, 6):
+        channel = with_quads(channel, [quad], loud_quad(rng))
+    send_quads(case, user, range(6), channel)
+    case.reset(OP_INGEST_RESET)
+    send_quads(case, user, [0], channel)
+    checked_group(case, [user])
+    checked_group(case, [user, 2, 9])
+    case.barrier()
+    send_quads(case, user, range(1, 4), channel)
+    checked_group(case, [4, user])
+    case.barrier()
+    send_quads(case, user, range(4, QUADS), channel)
+    checked_group(case, [user])
+    case.barrier()
+
+    # a rewrite with the data held after a partial load of quad 5 changes no result
+    user = 20
+    channels[user] = gaussian_channel(rng, 9)
+    case.load(user, channels[user])
+    case.barrier()
+    send_quads(case, user, [5], with_quads(channels[user], [5], loud_quad(rng)))
+    held = case.model.channels[user]
+    users = [user, 1, 30]
+    before = checked_group(case, users)
+    case.barrier()
+    send_quads(case, user, [0], held)
+    assert checked_group(case, users)["score"] == before["score"]
+    case.barrier()
+    send_quads(case, user, range(1, QUADS), held)
+    assert checked_group(case, users)["score"] == before["score"]
+    case.barrier()
+
+    # components within 8 of zero, a partial load of quads 1 to 14 at full scale, then the
+    # next load's quad 0 at the old level
+    user = 25
+    quiet = [(rng.randint(-8, 7), rng.randint(-8, 7)) for _ in range(ANTENNAS)]
+    quiet[rng.randrange(ANTENNAS)] = (7, -8)
+    case.load(user, quiet)
+    case.barrier()
+    assert case.model.exponent(user) == 12
+    case.config_scale(scale_for(4, 10))
+    checked_group(case, [user])
+    case.barrier()
+    case.config_scale(scale_for(15, 10))
+    loud = quiet
+    for quad in range(1, QUADS - 1):
+        loud = with_quads(loud, [quad], loud_quad(rng, 20000, 32767))
+    send_quads(case, user, range(1, QUADS - 1), loud)
+    checked_group(case, [user])
+    case.barrier()
+    send_quads(case, user, [0], quiet)
+    assert case.model.exponent(user) == 0
+    checked_group(case, [user])
+    checked_group(case, [6, 11, user])
+    case.barrier()
+    send_quads(case, user, range(1, QUADS), quiet)
+    case.config_scale(scale_for(4, 10))
+    checked_group(case, [user])
+    case.barrier()
+
+    # partial loads, loads cut after quad 0 and full loads in turn on users 30 and 31
+    case.config_scale(scale_for(11, 10))
+    for step in range(18):
+        user = 30 + step // 3 % 2
+        middle = rng.sample(range(1, QUADS - 1), QUADS - 2)
+        if step % 3 == 0:
+            quads = middle[:rng.randint(1, 6)]
+            channel = gaussian_channel(rng, rng.randint(13, 15))
+        elif step % 3 == 1:
+            quads = [0] + middle[:rng.randint(0, 6)]
+            channel = gaussian_channel(rng, rng.randint(6, 8))
+        else:
+            quads = [0] + middle + [QUADS - 1]
+            channel = gaussian_channel(rng, rng.randint(6, 9))
+        send_quads(case, user, quads, channel)
+        checked_group(case, [user])
+        checked_group(case, [user] + rng.sample(range(30), rng.randint(1, 4)))
+        case.barrier()
+
+
 CASES = [
     ("workload", 1101, case_workload),
     ("mixed", 1202, case_mixed),
@@ -576,6 +726,7 @@ CASES = [
     ("config", 1404, case_config),
     ("ingest", 1505, case_ingest),
     ("extreme", 1606, case_extreme),
+    ("exponent", 2303, case_exponent),
     ("reset_core", 1707, case_reset_core),
     ("reset_ingest", 1808, case_reset_ingest),
     ("reset_both", 1909, case_reset_both),

@@ -1078,6 +1078,8 @@ module gre_tb;
       user_running[user] = count;
     if (quad == 15)
       user_committed[user] = user_running[user];
+    else if (quad != 0 && count < user_committed[user])
+      user_committed[user] = count;
   endfunction
 
   task automatic send_beat(int user, int quad, logic [127:0] data);
