@@ -18,6 +18,8 @@ module gre_tb;
   localparam int QUEUE_BEATS = 9;
   localparam int HOLD_END_CYCLES = 34;
   localparam int READY_RISE_EDGES = 3;
+  localparam int HEAD_EDGES = 6;
+  localparam int SLOT_CYCLES = 16;
   localparam logic [15:0] PHASE_SNR_MANT = 16'h8000;
   localparam logic [5:0] PHASE_SNR_SHIFT = 6'd39;
   localparam real PHASE_TIME = 40000.0;
@@ -216,7 +218,7 @@ module gre_tb;
   int user_committed [32];
   int phase_tag;
   int stall_sent;
-  real stall_taken;
+  real stall_taken [STALL_GROUPS];
 
   task automatic finish_run();
     if (fail_count == 0) begin
@@ -1179,6 +1181,7 @@ module gre_tb;
     int fall_beats;
     bit near_write;
     bit rose;
+    real gap;
 
     // start from an even count of beats, so the read pointer is odd while the burst is held
     if (beats_taken % 2 != 0)
@@ -1194,7 +1197,7 @@ module gre_tb;
       begin
         for (int g = 0; g < STALL_GROUPS; g++) begin
           send_request(single_group(user, tags[g]), taken);
-          stall_taken = taken;
+          stall_taken[g] = taken;
           stall_sent = g + 1;
         end
       end
@@ -1226,6 +1229,9 @@ module gre_tb;
             end
           end
 
+          if (edges == HEAD_EDGES && $realtime - DRIVE_DELAY > stall_taken[0] + (HOLD_END_CYCLES - 1) * clk_period)
+            fail("stalled burst: the first group's hold ended before the head beat was seen at the head");
+
           if (edges <= QUEUE_BEATS) begin
             if (!ing_taken)
               fail($sformatf("stalled burst: no beat accepted at clk_ing edge %0d, %0d expected in a row",
@@ -1234,16 +1240,15 @@ module gre_tb;
               fail($sformatf("stalled burst: ing_ready %b after clk_ing edge %0d, falling after edge %0d expected",
                              ing_ready, edges, QUEUE_BEATS));
           end else if (!rose) begin
-            // the last group's hold ends HOLD_END_CYCLES - 1 clk edges after it was accepted,
-            // and the head beat leaves the head register at the next edge
+            // The head beat waits through the first group's hold, and the second group's hold still
+            // applies when it ends. The slot after the second group's is left idle, so that hold is the
+            // last, and the beat leaves HOLD_END_CYCLES clk edges after the second group was accepted.
             edge_time = $realtime - DRIVE_DELAY;
-            if (stall_sent == STALL_GROUPS) begin
-              write_time = stall_taken + HOLD_END_CYCLES * clk_period;
-              if (edge_time > write_time - EDGE_MARGIN && edge_time < write_time + EDGE_MARGIN)
-                near_write = 1'b1;
-              if (edge_time > write_time)
-                after_write++;
-            end
+            write_time = stall_taken[1] + HOLD_END_CYCLES * clk_period;
+            if (edge_time > write_time - EDGE_MARGIN && edge_time < write_time + EDGE_MARGIN)
+              near_write = 1'b1;
+            if (edge_time > write_time)
+              after_write++;
             if (ing_ready === 1'b1) begin
               rose = 1'b1;
               rise_edges = after_write;
@@ -1266,6 +1271,12 @@ module gre_tb;
                  fall_beats, rise_edges);
       end
     join
+
+    // the slot of the third group's first pass is left idle
+    gap = (stall_taken[STALL_GROUPS - 1] - stall_taken[STALL_GROUPS - 2]) / clk_period;
+    if (gap < 2 * SLOT_CYCLES - 0.5 || gap > 2 * SLOT_CYCLES + 0.5)
+      fail($sformatf("stalled burst: the last group was accepted %0.1f clk cycles after the one before, %0d expected",
+                     gap, 2 * SLOT_CYCLES));
     settle();
   endtask
 
