@@ -38,7 +38,8 @@
       "+test=reset_ingest +seed=8",
       "+test=reset_both +seed=9",
       "+test=mixed +seed=10",
-      "+test=exponent +seed=11"
+      "+test=exponent +seed=11",
+      "+test=hold +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -719,6 +719,36 @@ def case_exponent(case):
         case.barrier()
 
 
+def case_hold(case):
+    """Old and new words of one quad of two users, for the bench's back-to-back chain.
+
+    The bench takes the two beats from the third segment, the new words from the fourth and
+    the old words from the sixth, which follows full reloads of both users.
+    """
+    rng = case.rng
+    chain_user = 10
+    other_user = 21
+    channels = random_levels_channels(rng, [rng.randint(9, 12) for _ in range(USERS)])
+    case.load_all(channels)
+    case.config_scale(scale_for(11, 10))
+    case.barrier()
+
+    old = [case.group([chain_user]), case.group([other_user])]
+    case.barrier()
+    case.beat(chain_user, 7, with_quads(channels[chain_user], [7], loud_quad(rng)))
+    case.beat(other_user, 3, with_quads(channels[other_user], [3], gaussian_channel(rng, 12)[:4]))
+    case.barrier()
+    new = [case.group([chain_user]), case.group([other_user])]
+    case.barrier()
+    case.load(chain_user, channels[chain_user])
+    case.load(other_user, channels[other_user])
+    case.barrier()
+    again = [case.group([chain_user]), case.group([other_user])]
+    case.barrier()
+    for before, after, restored in zip(old, new, again):
+        assert before["score"] == restored["score"] and before["score"] != after["score"]
+
+
 CASES = [
     ("workload", 1101, case_workload),
     ("mixed", 1202, case_mixed),
@@ -727,6 +757,7 @@ CASES = [
     ("ingest", 1505, case_ingest),
     ("extreme", 1606, case_extreme),
     ("exponent", 2303, case_exponent),
+    ("hold", 2404, case_hold),
     ("reset_core", 1707, case_reset_core),
     ("reset_ingest", 1808, case_reset_ingest),
     ("reset_both", 1909, case_reset_both),

@@ -24,6 +24,10 @@ module gre_tb;
   localparam logic [5:0] PHASE_SNR_SHIFT = 6'd39;
   localparam real PHASE_TIME = 40000.0;
 
+  // chain of the hold run
+  localparam int CHAIN_GROUPS = 64;
+  localparam int WAIT_LIMIT = 35;
+
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_BEAT = 8'h01;
   localparam logic [7:0] OP_REQUEST = 8'h02;
@@ -1280,6 +1284,136 @@ module gre_tb;
     settle();
   endtask
 
+  // Back-to-back single-member groups keep a hold on the chain user in every slot. One beat for that
+  // user and one for another user behind it are sent within two slots of the third group's
+  // acceptance, and a group on the other user joins the chain once its beat is 256 clk cycles old.
+  // The beats and both outcomes of each user come from the hold case.
+  task automatic hold_chain();
+    logic [127:0] beat_record [2];
+    int users [2];
+    logic [63:0] old_word [2];
+    logic [63:0] new_word [2];
+    logic [7:0] tags [CHAIN_GROUPS];
+    int member [CHAIN_GROUPS];
+    real accepted [CHAIN_GROUPS];
+    real beat_time [2];
+    real write_limit;
+    real since;
+    real gap;
+    int beats_sent;
+    int chain_sent;
+    int other_group;
+    int first_new;
+    int lost_slots;
+    real taken;
+
+    // beats of the third segment, new words of the fourth and old words of the sixth
+    if (segment_count != 7 || ing_last[2] - ing_first[2] != 2 || req_last[3] - req_first[3] != 2
+        || req_last[5] - req_first[5] != 2)
+      case_error("the hold case does not have the layout of its generator");
+    for (int i = 0; i < 2; i++) begin
+      beat_record[i] = ing_items[ing_first[2] + i];
+      users[i] = int'(record_address(beat_record[i])[8:4]);
+      new_word[i] = req_expect_word[req_first[3] + i];
+      old_word[i] = req_expect_word[req_first[5] + i];
+      if (int'(record_word(req_items[req_first[3] + i])[4:0]) != users[i]
+          || int'(record_word(req_items[req_first[5] + i])[4:0]) != users[i])
+        case_error("a group of the hold case is not on the user of its beat");
+      if (new_word[i][23:0] == old_word[i][23:0])
+        case_error($sformatf("user %0d scores the same with the old and the new beat", users[i]));
+    end
+
+    for (int tag = 0; tag < 256; tag++)
+      tag_state[tag] = TAG_FREE;
+    phase_tag = rng_phase.below(256);
+    drain_mode = 1'b1;
+    beats_sent = 0;
+    chain_sent = 0;
+    other_group = -1;
+    next_clk_edge();
+
+    fork
+      begin
+        for (int g = 0; g < CHAIN_GROUPS; g++) begin
+          member[g] = 0;
+          if (other_group < 0 && beats_sent == 2
+              && $realtime - beat_time[1] >= BARRIER_IDLE_CYCLES * clk_period) begin
+            member[g] = 1;
+            other_group = g;
+          end
+          tags[g] = next_tag();
+          expect_result(tags[g], {old_word[member[g]][63:40], tags[g], old_word[member[g]][31:0]}, 1'b1,
+                        {new_word[member[g]][63:40], tags[g], new_word[member[g]][31:0]});
+          send_request(single_group(users[member[g]], tags[g]), taken);
+          accepted[g] = taken;
+          chain_sent = g + 1;
+        end
+      end
+      begin
+        while (chain_sent < 3)
+          next_clk_edge();
+        repeat (rng_phase.below(2 * SLOT_CYCLES)) next_clk_edge();
+        next_ing_edge();
+        for (int i = 0; i < 2; i++) begin
+          ing_valid <= 1'b1;
+          ing_addr <= record_address(beat_record[i])[8:0];
+          ing_data <= record_data(beat_record[i]);
+          do
+            next_ing_edge();
+          while (!ing_taken);
+          beat_time[i] = $realtime - DRIVE_DELAY;
+          beats_sent = i + 1;
+        end
+        ing_valid <= 1'b0;
+        ing_addr <= rng_phase.bits()[8:0];
+        ing_data <= {rng_phase.bits(), rng_phase.bits()};
+      end
+    join
+    settle();
+
+    // The chain user's beat is at the head by the sixth clk_ing edge from its own, and leaves at most
+    // WAIT_LIMIT clk cycles after the first hold that it waits through has started.
+    write_limit = beat_time[0] + (HEAD_EDGES - 1) * ING_PERIOD + WAIT_LIMIT * clk_period;
+    first_new = -1;
+    lost_slots = 0;
+    if (other_group < 0)
+      fail("hold chain: no group on the other user joined the chain");
+    for (int g = 0; g < CHAIN_GROUPS; g++) begin
+      since = (accepted[g] - beat_time[1]) / clk_period;
+      if (!tag_took_other[tags[g]]) begin
+        if (accepted[g] > beat_time[1] && since >= BARRIER_IDLE_CYCLES)
+          fail($sformatf("hold chain: group %0d on user %0d, accepted %0.1f clk cycles after the last beat, scored the old channel",
+                         g, users[member[g]], since));
+        else if (member[g] == 0 && accepted[g] >= write_limit)
+          fail($sformatf("hold chain: group %0d, accepted %0.1f clk cycles after the chain user's beat, scored the old channel, so the beat waited longer than %0d clk cycles",
+                         g, (accepted[g] - beat_time[0]) / clk_period, WAIT_LIMIT));
+        else if (member[g] == 0 && first_new >= 0)
+          fail($sformatf("hold chain: group %0d scored the old channel after group %0d scored the new one", g, first_new));
+      end else if (member[g] == 0 && first_new < 0) begin
+        first_new = g;
+      end
+
+      // one slot lost for the held beat, and none for any other
+      if (g >= 2) begin
+        gap = (accepted[g] - accepted[g - 1]) / clk_period;
+        if (gap > 2 * SLOT_CYCLES - 0.5 && gap < 2 * SLOT_CYCLES + 0.5
+            && accepted[g] > beat_time[0] && accepted[g] < write_limit + SLOT_CYCLES * clk_period)
+          lost_slots++;
+        else if (gap < SLOT_CYCLES - 0.5 || gap > SLOT_CYCLES + 0.5)
+          fail($sformatf("hold chain: group %0d accepted %0.1f clk cycles after group %0d", g, gap, g - 1));
+      end
+    end
+    if (lost_slots != 1)
+      fail($sformatf("hold chain: %0d slots lost while the chain user's beat waited, 1 expected", lost_slots));
+    if (first_new >= 0)
+      $display("hold chain: user %0d scored its new channel from group %0d, accepted %0.1f clk cycles after its beat",
+               users[0], first_new, (accepted[first_new] - beat_time[0]) / clk_period);
+    if (other_group >= 0)
+      $display("hold chain: user %0d's group was accepted %0.1f clk cycles after its beat and scored the %s channel",
+               users[1], (accepted[other_group] - beat_time[1]) / clk_period,
+               tag_took_other[tags[other_group]] ? "new" : "old");
+  endtask
+
   task automatic closing_phases();
     int steady;
     int moving;
@@ -1442,7 +1576,7 @@ module gre_tb;
             + 3000.0 * (segment_count + reset_total));
     if (!light_traffic)
       limit = limit * 3.0;
-    if (test_name == "ingest")
+    if (test_name == "ingest" || test_name == "hold")
       limit += PHASE_TIME;
     fork
       begin
@@ -1487,6 +1621,8 @@ module gre_tb;
 
     if (test_name == "ingest")
       closing_phases();
+    else if (test_name == "hold")
+      hold_chain();
 
     // late or extra results
     drain_mode = 1'b1;
