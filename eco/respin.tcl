@@ -51,14 +51,21 @@ proc center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
-# A net that carries the complement of net: the input of the inverter that drives it.
-proc complement {net} {
+# A net that carries the complement of net: the input of the inverter that drives it. Synthesis does not
+# always drive a net through an inverter, so otherwise a spare inverter near x y makes the complement on a new
+# net, and it joins the cells of the change that needs it.
+proc complement {net x y name change} {
     set iterm [driver $net]
     set inst [$iterm getInst]
-    if {![string match INVx* [[$inst getMaster] getName]]} {
-        fail "[$net getName] is not driven by an inverter"
+    if {[string match INVx* [[$inst getMaster] getName]]} {
+        return [[$inst findITerm A] getNet]
     }
-    return [[$inst findITerm A] getNet]
+    set inverter [take INVx1 $x $y]
+    set out [new_net $name]
+    hook $inverter A $net
+    hook $inverter Y $out
+    lappend ::$change [$inverter getName]
+    return $out
 }
 
 # timing of the paths that the changes use, at SS on the base's parasitics and again after the route
@@ -208,8 +215,10 @@ set change1 {}
 foreach part {i q} {
     set sign [net "coef_${part}\\\[9\\\]"]
     set flag [net coef_oor_$part]
-    set not_sign [complement $sign]
-    set not_flag [complement $flag]
+    lassign [center [[driver $sign] getInst]] x y
+    set not_sign [complement $sign $x $y respin_coef_sign_${part}_n change1]
+    lassign [center [[driver $flag] getInst]] x y
+    set not_flag [complement $flag $x $y respin_coef_oor_${part}_n change1]
     puts $log "change 1 $part: sign [$sign getName], ~sign [$not_sign getName], flag [$flag getName], ~flag [$not_flag getName]"
     for {set bit 0} {$bit < 9} {incr bit} {
         set source [net "coef_${part}\\\[$bit\\\]"]
@@ -259,7 +268,8 @@ set clamp [net u_recip/recip_clamp]
 set strobe [net u_recip/recip_in_valid]
 set reset [net core_rst]
 set load [net u_seq/res_load]
-set not_load [complement $load]
+lassign [center $bit] x y
+set not_load [complement $load $x $y respin_res_load_n change2]
 puts $log "change 2: ~sticky [$not_sticky getName], ~bit [$not_bit getName], ~res_load [$not_load getName]"
 
 lassign [center [[driver $clamp] getInst]] x y
