@@ -19,8 +19,10 @@ set_thread_count 8
 set corners {SS FF TT}
 
 set clock_slew_target 52.0
-# the cells' max_transition is 320 ps at every corner; a split leaves the rest for routing to change
-set split_slew_target 272.0
+# The cells' max_transition is 320 ps at every corner. The whole block is routed again after the splits, and a
+# scan enable net with 67 loads that read under 272 ps here reached 326.6 ps at FF in sign-off, so a split
+# leaves 80 ps for the new route and sign-off's extraction.
+set split_slew_target 240.0
 set split_groups 3
 set hold_margin 10
 set setup_margin 5
