@@ -692,3 +692,68 @@ beside a CI run at nice 5, and ended with exit status 0::
 
 Its figures equal signoff-c3's (Sign-off passes).
 
+
+Clean run clean-10 (the ingest mends)
+=====================================
+
+The ingest mends of 0e8dfd1 change the RTL that the three levels share, so
+every level was built again. ``make -j6 signoff`` started at 0e8dfd1 at
+18:31:47, in a fresh clone with ``build`` linked to an empty folder. The
+clone moved to bff9a30 at 19:23 (the bench runs ``exponent`` and ``hold``,
+the model and the documents), before any check or sign-off had begun, and
+to a8631d1 at 21:10; neither move touched a layout input. Stage by stage:
+
+=====================  ================  ======================================
+Stage                  Wall clock        Result
+=====================  ================  ======================================
+synthesis (4)          18:31 to 18:37    93,776 cells (93,160 before the
+                                         mends)
+base floorplan to      to 19:16:03       0 overflow; clk +26.09 ps at SS
+global route                             (flow estimate, ``u_reduce/prod_i``)
+derivative floorplan   to 19:13:30       0 overflow; clk +14.29 ps
+to global route
+(nice 10)
+base detailed route    19:16 to          2,801 s, 0 router markers, 0
+(12 threads)           20:03:27          unrouted nets
+base ECO (8 and 12)    to 20:47:31       16 nets split at 272 ps, 135 hold
+                                         buffers, 0 markers
+base final (8)         to 20:53:36       clk +62.64 ps, clk_ing +825.66 ps
+                                         at SS (flow extraction)
+derivative detailed    19:13 to          5,991 s, 0 router markers, 0
+route (12, nice 10)    20:54:47          unrouted nets
+respin stage (4)       20:55 to 20:59    stopped: ``u_seq/res_load is not
+                                         driven by an inverter``
+base checks, views     20:53 to 21:19    checks passed (scan shift 135 bits
+                                         over 1,298 cycles); views written,
+                                         ``views-check`` not started
+base sign-off (8)      21:19 to 22:07    SIGNOFF FAIL gre, 27 passed,
+                                         ``electrical`` failed (signoff-10)
+=====================  ================  ======================================
+
+The make ended at 22:07:00 with exit status 2. Once the respin stage had
+failed it started no new job, so the base's ``views-check`` and everything
+after the derivative's detailed route were left to later makes (below). Its
+memory peak was 34.9 GB of 47.2 GB at 21:55:33.
+
+The respin stage stopped in ``eco/respin.tcl`` because synthesis of the
+mended sequencer drives ``u_seq/res_load`` from an OA21 rather than an
+inverter, and change 2 took its complement from the input of that inverter.
+a8631d1 lets a spare inverter make a complement that no inverter drives.
+The script's edits alone, run on the base's final database outside the make
+(its route left out), gave change 1 18 AO22 and change 2 8 cells: two
+INVx1, NAND2, two AOI21, AND2 and the two spare flops.
+
+signoff-10 failed ``electrical`` on 16 SE pins of the ingest queue's entry
+flops at FF, in both modes::
+
+    fail slew/func/FF: 16 pins over; worst u_ingest/g_entry[6].entry_data[96]$_DFF_P_/SE 0.3266 ns (at most 0.32)
+
+Their net (``net9178``, driven by the BUFx24 ``load_slew9179``, 67 loads)
+read under the ECO stage's split target of 272 ps on the routed database,
+so the stage left it whole; after the stage's full route and with
+sign-off's extraction it read 307.2 ps at SS, 310.9 ps at TT and 326.6 ps
+at FF. Every other check passed: setup +24.38 ps at SS (``scan_in[1]`` to
+``u_ingest/g_entry[4].entry_data[37]``), hold +5.13 ps at FF, IR drop
+0.39% on VDD and 0.60% on VSS, power 75.96 mW (estimate). 234d81f lowers
+the split target to 240 ps, which leaves 80 ps for the new route and
+sign-off's extraction.

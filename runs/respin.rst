@@ -387,3 +387,24 @@ equivalent: the three survivors are the ones that RTL freeze
 lists, the lane pipeline's clock gate held on among them, which this
 version of sign-off counts. signoff-r4 is not part of a clean run: its
 base was built by clean-4 at 90d40ab.
+
+On the mended base (clean-10)
+-----------------------------
+
+The ingest mends changed the sequencer's netlist, and on clean-10's base
+``u_seq/res_load`` is driven by an OA21 (``u_seq/_2563_``), not an
+inverter. The respin stage stopped at its first check::
+
+    Error: u_seq/res_load is not driven by an inverter
+
+Change 2 took NOT res_load from the input of that inverter. Since a8631d1
+``complement`` takes a spare INVx1 near the cell that needs the
+complement wherever no inverter drives the net, and counts it with its
+change. The edits of ``eco/respin.tcl`` alone, run on clean-10's first base
+final database outside the make, printed::
+
+    change1: 18 cells: AO22x1 18
+    change2: 8 cells: INVx1 2 NAND2x1 1 AOI21x1 2 AND2x2 1 SDFHx1 2
+
+Its route, rounds and checks have not run on the mended base, whose ECO
+stage was then run again with a lower split target (Clean runs, clean-10).

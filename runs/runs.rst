@@ -753,6 +753,35 @@ estimate.
      - not applicable
      - not applicable
      - not applicable
+   * - clean-10
+     - 0e8dfd1 (layout inputs equal to a8631d1's)
+     - ``make -j6 signoff`` from an empty build folder with the ingest
+       mends: base to final and its checks, the derivative to detailed
+       route; the respin stage stopped (no inverter drives
+       ``u_seq/res_load``), so the make ended with exit status 2 after
+       signoff-10
+     - +62.64 / +825.66 (base final, flow extraction)
+     - 0
+     - see signoff-10
+     - 0
+     - 0 router markers, 0 unrouted nets, on both layouts
+     - 96,801 (base); 93,776 at synthesis
+     - 12,890 (sign-off placement figure)
+   * - signoff-10
+     - clean-10 at bff9a30
+     - ``signoff run signoff/gre.toml --record -j 8`` inside ``make
+       signoff``: SIGNOFF FAIL, 27 passed, ``electrical`` failed on 16 SE
+       pins at 326.6 ps against 320 at FF (net9178, not split by the ECO
+       stage)
+     - +24.38 (SS, sign-off extraction, ``scan_in[1]``); shift mode +0.95
+       ns
+     - 0
+     - +14.42 at SS, +12.56 at TT, +5.13 at FF
+     - 0
+     - DRC passes (92 windows), LVS passes; routing 0 violations in
+       457,290 um
+     - 96,801
+     - 12,890 (sign-off placement figure)
 
 Records, by title:
 
@@ -800,6 +829,8 @@ f9a92e3  1,306     clean clone, empty HOME            timing-model sessions on 2
                    10
 df7089c  1,338     clean clone, empty HOME, at nice   the derivative's detailed route (12 threads)
                    10
+bff9a30  1,551     clean clone, empty HOME, at nice   the base's and the derivative's detailed routes
+                   15                                 (12 threads each)
 =======  ========  =================================  ==================================================
 
 At f9a92e3 the base's chain set the pace, read from the build
