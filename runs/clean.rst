@@ -757,3 +757,42 @@ at FF. Every other check passed: setup +24.38 ps at SS (``scan_in[1]`` to
 0.39% on VDD and 0.60% on VSS, power 75.96 mW (estimate). 234d81f lowers
 the split target to 240 ps, which leaves 80 ps for the new route and
 sign-off's extraction.
+
+Later makes in the same clone and build folder
+----------------------------------------------
+
+With the make ended, the remaining stages ran in makes of their own, each
+of them under the same memory pool:
+
+=====================  ================  ======================================
+Stage                  Wall clock        Result
+=====================  ================  ======================================
+derivative ECO and     21:07 to          ``make compact-final`` at a8631d1
+final (8 and 12,       22:27:52          (no ``COMPACT_AFTER``); 24 nets split
+nice 10)                                 at 272 ps, 80 hold buffers, route
+                                         3,942 s with 0 markers
+derivative sign-off    22:28 to          SIGNOFF PASS gre_compact, 29 passed
+(8)                    22:53:04          (signoff-c4, by hand, no
+                                         ``--record``)
+base ECO again (8 and  22:09 to          ``make ECO_GB=21 build/flow/final.gds``
+12), at 234d81f        23:12:01          at 234d81f: 46 nets split at 240 ps
+                                         (``net9178`` at 261.6 ps among them),
+                                         135 split and 135 hold buffers, route
+                                         3,215 s with 0 markers
+base final (8)         to 23:22:51       clk +52.64 ps, clk_ing +823.95 ps at
+                                         SS (flow extraction)
+derivative checks      22:56 to          by ``make -o
+                       23:25:02          build/compact/flow/final.gds``, so
+                                         that the ECO stage of 234d81f was not
+                                         run on it; all passed (scan shift 132
+                                         bits over 1,298 cycles, 9 wrong with a
+                                         flop bypassed)
+=====================  ================  ======================================
+
+The base's second ECO stage ran with a 21 GB share instead of the Makefile's
+23.5 GB, so that it fitted beside the derivative's ECO stage (20 GB) in the
+41 GB pool; the base's ECO stage had peaked at 21.24 GB resident in the
+make. The respin's make, started by the same script once the base's final
+stage had ended, was stopped at once (exit status 143), since its stage,
+checks and sign-off could not end within the session.
+

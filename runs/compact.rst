@@ -358,3 +358,39 @@ Every scan port meets its shift-mode bounds with more than 16 ps of hold
 and 4.5 ns of setup on all three layouts. The stitch of compact-5 changes
 shift timing little; its gain is the output slew and the func-mode bound
 of ``scan_in[1]`` (table above).
+
+compact-6: the derivative with the ingest mends (clean-10)
+----------------------------------------------------------
+
+clean-10 took the derivative from the mended base's synthesized netlist
+(93,776 cells) through global route (0 overflow, clk +14.29 ps at SS by the
+flow's estimate) and detailed route (5,991 s at nice 10, 0 markers, 0
+unrouted nets) inside its make. The make stopped starting jobs when the
+respin stage failed, so ``make compact-final`` (no ``COMPACT_AFTER``) ran
+the ECO stage and the final stage from 21:07 to 22:27:52, beside the base's
+sign-off and its second ECO stage. The ECO stage of a8631d1 split 24 nets
+over 272 ps (57 buffers) and added 80 hold buffers, 4 cells by
+repair_design and leaf buffers for 9 register clock pins over 52 ps, and
+its route ended with 0 markers and 0 unrouted nets (3,942 s).
+
+``signoff run signoff/gre_compact.toml -j 8`` (signoff-c4), run by hand on
+that database under a 16 GB share of the pool from 22:28 to 22:53:04::
+
+    SIGNOFF PASS gre_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +33.11 ps at SS (``u_reduce/norm_mant[7]`` to
+``u_reduce/prod_q[24]``), +221.2 ps at TT and +293.5 ps at FF (``scan_in[1]``
+to an ingest entry's SI pin), shift mode +1.00 ns; hold +14.43 ps at SS,
++14.77 ps at TT and +9.04 ps at FF (an ingest entry to the SI pin of the
+read pointer's synchronizer); worst slew 299.2 ps at FF
+(``u_ingest/beat_data[52]`` SE), worst load 13.69 fF; clock pin slew 50.1 ps
+at TT, port registers within 15.4 ps of their mean at SS; IR drop 0.67% on
+VDD and 0.72% on VSS and 75.99 mW (estimates: typical-only fakeram views);
+94,213 cells, 459,427 um of wire. ``record`` compared these figures with
+runs/signoff.csv's release 1.2 row and passed 16 of 16 within its
+tolerances; the run had no ``--record``, so the file was not rewritten.
+
+234d81f has since lowered the ECO stage's split target to 240 ps for the
+base's sake. The derivative's database was built before that change, so a
+``make`` at 234d81f or later builds its ECO stage again, and signoff-c4 does
+not stand for that build.

@@ -782,6 +782,35 @@ estimate.
        457,290 um
      - 96,801
      - 12,890 (sign-off placement figure)
+   * - signoff-c4
+     - clean-10 at a8631d1 (the derivative's ECO stage with the 272 ps
+       split target)
+     - ``signoff run signoff/gre_compact.toml -j 8`` by hand after the
+       derivative's final stage, under a 16 GB share of the pool: SIGNOFF
+       PASS, 29 passed, ``record`` 16 of 16
+     - +33.11 (SS, sign-off extraction, ``u_reduce/prod_q[24]``); shift
+       mode +1.00 ns
+     - 0
+     - +14.43 at SS, +14.77 at TT, +9.04 at FF
+     - 0
+     - DRC passes, LVS passes; routing 0 violations in 459,427 um
+     - 94,213
+     - 12,714 (sign-off placement figure)
+   * - views-4
+     - clean-10 at a8631d1
+     - the derivative's timing models written and checked by hand after
+       signoff-c4 (``make -o build/compact/flow/final.gds`` with the
+       derivative's variables, targets ``views``, ``views-check`` and
+       ``views-check-bad``): ``views-check`` passes at SS, TT and FF, no
+       model slack more than 0.02 ps optimistic, inputs' hold up to 11.98
+       ps pessimistic; the broken copy fails (203 optimistic slacks)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
 
 Records, by title:
 
