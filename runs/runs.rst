@@ -811,6 +811,20 @@ estimate.
      - not applicable
      - not applicable
      - not applicable
+   * - views-5
+     - clean-10 at 234d81f
+     - the base's timing models written and checked by ``make views-gre``
+       after its second final stage: ``views-check`` passes at SS, TT and
+       FF, no model slack more than 0.04 ps optimistic, inputs' hold up to
+       13.68 ps pessimistic (``ing_addr[2]``); the broken copy fails (152
+       optimistic slacks)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
 
 Records, by title:
 
