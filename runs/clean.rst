@@ -793,9 +793,11 @@ After the base's second final stage its checks passed (spares 1,941 of
 96,888 cells, 2.00%, farthest 18.31 um; SLVT 28 cells; the floorplan with
 chains; the broken copy; the scan shift of 135 bits over 1,298 cycles and
 its bypassed copy). Its sign-off, signoff-11 (``signoff run
-signoff/gre.toml --record -j 8`` from 23:22:53), had passed every check that
-had ended by 23:54, ``electrical`` (13 of 13) and ``slack`` (39 of 39) among
-them, with ``drc``, ``routing`` and ``clocks`` still running.
+signoff/gre.toml --record -j 8`` from 23:22:53), gave SIGNOFF PASS with
+28 checks passed, ``electrical`` 13 of 13 (worst slew 307.5 ps) and ``slack``
+39 of 39 among them: setup +26.50 ps at SS, shift mode +0.95 ns, hold
++14.67 ps at SS, +12.19 ps at TT and +4.73 ps at FF. ``--record`` wrote
+the base's figures into runs/signoff.csv.
 
 The base's second ECO stage ran with a 21 GB share instead of the Makefile's
 23.5 GB, so that it fitted beside the derivative's ECO stage (20 GB) in the

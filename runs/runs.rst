@@ -825,6 +825,19 @@ estimate.
      - not applicable
      - not applicable
      - not applicable
+   * - signoff-11
+     - clean-10 at 234d81f (the base's second ECO stage, 240 ps split
+       target)
+     - ``signoff run signoff/gre.toml --record -j 8`` after the base's
+       second final stage, under a 16 GB share of the pool: SIGNOFF PASS,
+       28 passed
+     - +26.50 (SS, sign-off extraction); shift mode +0.95 ns
+     - 0
+     - +14.67 at SS, +12.19 at TT, +4.73 at FF
+     - 0
+     - DRC passes, LVS passes; routing 0 violations in 458,222 um
+     - 96,888
+     - 12,913 (sign-off placement figure)
 
 Records, by title:
 

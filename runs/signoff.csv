@@ -1,18 +1,18 @@
 name,figure,value
 gre,bench_cycles_per_group,576
-gre,cell_area_um2,12824.8
+gre,cell_area_um2,12913
 gre,core_area_um2,43259.6
 gre,die_area_um2,45125.1
 gre,excepted_endpoints,634
 gre,exceptions,12
-gre,hold_slack_ns,0.008752
+gre,hold_slack_ns,0.004728
 gre,max_delays_ns,1.25
 gre,period_ns,1.25
-gre,power_mw,75.8301
-gre,setup_slack_ns,0.037065
-gre,synth_cells,93160
-gre,timed_endpoints,42693
-gre,wire_length_um,452362
+gre,power_mw,75.9808
+gre,setup_slack_ns,0.026503
+gre,synth_cells,93764
+gre,timed_endpoints,42705
+gre,wire_length_um,458222
 gre_compact,bench_cycles_per_group,576
 gre_compact,cell_area_um2,12625.2
 gre_compact,core_area_um2,30576.5
