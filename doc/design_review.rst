@@ -176,8 +176,8 @@ test or run that covers the fix; "open" means that it has not run yet.
        release-r1 on respin-9, in RTL and gate simulation).
 
 The plan of the compact derivative ``gre_compact`` (specification, Compact
-derivative) was read the same way and gave D1 to D5. Run names refer to
-runs/compact.rst.
+derivative) was read the same way and gave D1 to D5. Run names refer to the
+run record Compact derivative gre_compact.
 
 .. list-table::
    :header-rows: 1
