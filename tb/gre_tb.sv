@@ -124,6 +124,7 @@ module gre_tb;
   string test_name;
   string case_path;
   int seed;
+  int part_number;
   real clk_period;
   real clk_start;
   real ing_start;
@@ -294,12 +295,28 @@ module gre_tb;
 
     case_path = {"tests/cases/", test_name, ".hex"};
     file = $fopen(case_path, "r");
-    if (file == 0)
+    if (file == 0) begin
       case_error("cannot open the case file");
+      return;
+    end
     $fclose(file);
     for (int i = 0; i < MEMORY_WORDS; i++)
       case_memory[i] = '1;
     $readmemh(case_path, case_memory);
+
+    segment_op.delete();
+    ing_first.delete();
+    ing_last.delete();
+    req_first.delete();
+    req_last.delete();
+    ing_items.delete();
+    req_items.delete();
+    req_expect_kind.delete();
+    req_expect_word.delete();
+    beat_total = 0;
+    group_total = 0;
+    reset_total = 0;
+    idle_total = 0;
 
     ing_start_index = 0;
     req_start_index = 0;
@@ -1441,97 +1458,8 @@ module gre_tb;
     queue_stall(steady);
   endtask
 
-  // main sequence
-  initial begin
-    real limit;
-
-    clk = 1'b0;
-    clk_ing = 1'b0;
-    rst_n = 1'b1;
-    rst_ing_n = 1'b1;
-    ing_valid = 1'b0;
-    ing_addr = '0;
-    ing_data = '0;
-    req_valid = 1'b0;
-    req_data = '0;
-    res_ready = 1'b0;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-    ing_open = 0;
-    req_open = 0;
-    ing_done = 0;
-    req_done = 0;
-    beats_in_segment = 0;
-    first_after_reset_ing = 1'b0;
-    first_after_reset_req = 1'b0;
-    idle_active = 1'b0;
-    drain_mode = 1'b0;
-    last_beat_time = 0.0;
-    live_required = 0;
-    live_optional = 0;
-    results_taken = 0;
-    beats_taken = 0;
-    requests_taken = 0;
-    run_id = 0;
-    run_position = 0;
-    armed = 1'b0;
-    fail_count = 0;
-    stall_cycles = 0;
-    core_fell = 1'b0;
-    core_fell_ing = 1'b0;
-    ing_fell = 1'b0;
-    ing_fell_since_sample = 1'b0;
-    core_rise_edges = -1;
-    ing_rise_edges = -1;
-    core_low_ing_edges = 0;
-    res_held = 1'b0;
-    res_held_data = '0;
-    res_present_time = 0.0;
-    req_held = 1'b0;
-    req_held_data = '0;
-    ing_held = 1'b0;
-    ing_held_data = '0;
-    have_after_sample = 1'b0;
-    ing_taken = 1'b0;
-    req_taken = 1'b0;
-    ing_ready_after = 1'b0;
-    record_count = 0;
-    beat_total = 0;
-    group_total = 0;
-    reset_total = 0;
-    idle_total = 0;
-    for (int tag = 0; tag < 256; tag++) begin
-      tag_state[tag] = TAG_FREE;
-      tag_word[tag] = '0;
-      tag_other[tag] = '0;
-      tag_has_other[tag] = 1'b0;
-      tag_took_other[tag] = 1'b0;
-      tag_run[tag] = -1;
-      tag_position[tag] = -1;
-    end
-
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    if (!$value$plusargs("period_ns=%f", clk_period))
-      clk_period = 1.25;
-
-    rng_setup = new(seed, 0);
-    rng_ingest = new(seed, 1);
-    rng_request = new(seed, 2);
-    rng_result = new(seed, 3);
-    rng_reset = new(seed, 4);
-    rng_phase = new(seed, 5);
-    for (int f = 0; f < 256; f++)
-      log_table[f] = int'($floor(256.0 * $ln(1.0 + f / 256.0) / $ln(2.0) + 0.5));
-
-    // clock phases from the seed
-    clk_start = 0.1 + clk_period * rng_setup.fraction();
-    ing_start = 0.1 + ING_PERIOD * rng_setup.fraction();
-
-    // traffic shape
+  // traffic shape
+  task automatic choose_traffic();
     light_traffic = (test_name == "workload" || test_name == "offset");
     if (light_traffic) begin
       ing_gap_percent = rng_setup.range(0, 10);
@@ -1564,39 +1492,86 @@ module gre_tb;
       long_stretch_rate = 2 + rng_setup.below(4);
       long_stretch_max = rng_setup.range(300, 2000);
     end
+  endtask
 
-    load_case();
-    $display("case %s: %0d records, %0d beats, %0d groups, %0d resets, seed %0d, clk %0.4f ns",
-             case_path, record_count, beat_total, group_total, reset_total, seed, clk_period);
-    $display("phases: clk %0.3f ns, clk_ing %0.3f ns; gaps: ingest %0d%%, request %0d%%; res_ready %0d%%, long stretches %0d",
-             clk_start, ing_start, ing_gap_percent, req_gap_percent, ready_percent, long_stretch_rate);
+  task automatic seed_streams();
+    rng_setup = new(seed, 0);
+    rng_ingest = new(seed, 1);
+    rng_request = new(seed, 2);
+    rng_result = new(seed, 3);
+    rng_reset = new(seed, 4);
+    rng_phase = new(seed, 5);
+  endtask
 
-    // watchdog on the whole run
+  // A later part's watchdog ends the earlier one's, since its limit counts from the part's own start.
+  task automatic start_watchdog();
+    real limit;
+    int part;
     limit = 2000.0 + 12.0 * beat_total + clk_period * (1800.0 * group_total + real'(idle_total)
             + 3000.0 * (segment_count + reset_total));
     if (!light_traffic)
       limit = limit * 3.0;
     if (test_name == "ingest" || test_name == "hold")
       limit += PHASE_TIME;
+    part = part_number;
     fork
       begin
         #(limit);
-        fail($sformatf("watchdog: run exceeded %0.0f ns", limit));
-        finish_run();
+        if (part == part_number) begin
+          fail($sformatf("watchdog: %s ran longer than %0.0f ns", test_name, limit));
+          finish_run();
+        end
       end
     join_none
+  endtask
 
-    fork
-      run_clock();
-      run_ingest_clock();
-      result_ready_driver();
-      ingest_driver();
-      request_driver();
-    join_none
+  task automatic start_case();
+    choose_traffic();
+    load_case();
+    $display("case %s: %0d records, %0d beats, %0d groups, %0d resets, seed %0d, clk %0.4f ns",
+             case_path, record_count, beat_total, group_total, reset_total, seed, clk_period);
+    $display("phases: clk %0.3f ns, clk_ing %0.3f ns; gaps: ingest %0d%%, request %0d%%; res_ready %0d%%, long stretches %0d",
+             clk_start, ing_start, ing_gap_percent, req_gap_percent, ready_percent, long_stretch_rate);
+    start_watchdog();
+  endtask
 
-    test_mode_reset();
-    initial_reset();
+  // progress and expected results, as each part starts
+  task automatic clear_part();
+    ing_open = 0;
+    req_open = 0;
+    ing_done = 0;
+    req_done = 0;
+    beats_in_segment = 0;
+    first_after_reset_ing = 1'b0;
+    first_after_reset_req = 1'b0;
+    idle_active = 1'b0;
+    drain_mode = 1'b0;
+    live_required = 0;
+    live_optional = 0;
+    results_taken = 0;
+    beats_taken = 0;
+    requests_taken = 0;
+    run_id = 0;
+    run_position = 0;
+    stall_cycles = 0;
+    figure_run.delete();
+    figure_time.delete();
+    for (int tag = 0; tag < 256; tag++) begin
+      tag_state[tag] = TAG_FREE;
+      tag_word[tag] = '0;
+      tag_other[tag] = '0;
+      tag_has_other[tag] = 1'b0;
+      tag_took_other[tag] = 1'b0;
+      tag_run[tag] = -1;
+      tag_position[tag] = -1;
+    end
+    for (int user = 0; user < 32; user++) begin
+      user_running[user] = 0;
+      user_committed[user] = 0;
+    end
+  endtask
 
+  task automatic play_case();
     for (int s = 0; s < segment_count; s++) begin
       case (segment_op[s])
         OP_BARRIER: begin
@@ -1633,6 +1608,93 @@ module gre_tb;
     $display("taken: %0d beats, %0d requests, %0d results", beats_taken, requests_taken, results_taken);
     if (light_traffic)
       report_throughput();
+  endtask
+
+  // main sequence
+  initial begin
+    clk = 1'b0;
+    clk_ing = 1'b0;
+    rst_n = 1'b1;
+    rst_ing_n = 1'b1;
+    ing_valid = 1'b0;
+    ing_addr = '0;
+    ing_data = '0;
+    req_valid = 1'b0;
+    req_data = '0;
+    res_ready = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    last_beat_time = 0.0;
+    part_number = 0;
+    armed = 1'b0;
+    fail_count = 0;
+    core_fell = 1'b0;
+    core_fell_ing = 1'b0;
+    ing_fell = 1'b0;
+    ing_fell_since_sample = 1'b0;
+    core_rise_edges = -1;
+    ing_rise_edges = -1;
+    core_low_ing_edges = 0;
+    res_held = 1'b0;
+    res_held_data = '0;
+    res_present_time = 0.0;
+    req_held = 1'b0;
+    req_held_data = '0;
+    ing_held = 1'b0;
+    ing_held_data = '0;
+    have_after_sample = 1'b0;
+    ing_taken = 1'b0;
+    req_taken = 1'b0;
+    ing_ready_after = 1'b0;
+    clear_part();
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 1.25;
+
+    seed_streams();
+    for (int f = 0; f < 256; f++)
+      log_table[f] = int'($floor(256.0 * $ln(1.0 + f / 256.0) / $ln(2.0) + 0.5));
+
+    // clock phases from the seed
+    clk_start = 0.1 + clk_period * rng_setup.fraction();
+    ing_start = 0.1 + ING_PERIOD * rng_setup.fraction();
+
+    start_case();
+
+    fork
+      run_clock();
+      run_ingest_clock();
+      result_ready_driver();
+      ingest_driver();
+      request_driver();
+    join_none
+
+    test_mode_reset();
+    initial_reset();
+    play_case();
+
+    // The second case is played from both resets with the streams of its own run, so its traffic, closing
+    // phase and watchdog are those of +test with its name. The clocks keep the first case's phases, and
+    // the test-mode reset is not repeated.
+    if (fail_count == 0 && $value$plusargs("then=%s", test_name)) begin
+      part_number++;
+      clear_part();
+      seed_streams();
+      void'(rng_setup.fraction());
+      void'(rng_setup.fraction());
+      start_case();
+      fork
+        ingest_driver();
+        request_driver();
+      join_none
+      initial_reset();
+      play_case();
+    end
     finish_run();
   end
 
