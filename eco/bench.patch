@@ -7,12 +7,14 @@ group since the core reset that holds a low-energy member is accepted, 1
 from that group's own word on, either value in between, and never 1 then 0
 before the next core reset. The first such group is the one whose expected
 word first carries bit 63 since the last core reset. +cases=DIR names the
-folder of the case files (default tests/cases).
+folder of the case files (default tests/cases), for the case of +then as
+well. A case played by +then starts from both resets, so the rule starts
+afresh, and the bit 63 counts are printed for each case.
 
 diff -ruN a/tb/gre_tb.sv b/tb/gre_tb.sv
 --- a/tb/gre_tb.sv
 +++ b/tb/gre_tb.sv
-@@ -186,6 +186,18 @@
+@@ -193,6 +193,18 @@
    int figure_run [$];
    real figure_time [$];
  
@@ -31,7 +33,7 @@ diff -ruN a/tb/gre_tb.sv b/tb/gre_tb.sv
    // monitor state
    bit armed;
    int fail_count;
-@@ -285,8 +297,13 @@
+@@ -292,8 +304,13 @@
      int last_group;
      logic [7:0] op;
      logic [63:0] word;
@@ -44,9 +46,17 @@ diff -ruN a/tb/gre_tb.sv b/tb/gre_tb.sv
 +    case_path = {case_dir, "/", test_name, ".hex"};
 +    status_expected = 1'b0;
      file = $fopen(case_path, "r");
-     if (file == 0)
+     if (file == 0) begin
        case_error("cannot open the case file");
-@@ -331,6 +348,14 @@
+@@ -313,6 +330,7 @@
+     req_items.delete();
+     req_expect_kind.delete();
+     req_expect_word.delete();
++    first_low_item.delete();
+     beat_total = 0;
+     group_total = 0;
+     reset_total = 0;
+@@ -354,6 +372,14 @@
              case_error($sformatf("record %0d: tag or size differs from the request", record));
            req_expect_kind[last_group] = (op == OP_RESULT) ? EXPECT_REQUIRED : EXPECT_OPTIONAL;
            req_expect_word[last_group] = word;
@@ -61,7 +71,7 @@ diff -ruN a/tb/gre_tb.sv b/tb/gre_tb.sv
          end
          OP_END, OP_BARRIER, OP_CORE_RESET, OP_INGEST_RESET, OP_BOTH_RESETS: begin
            segment_op.push_back(op);
-@@ -342,6 +367,8 @@
+@@ -365,6 +391,8 @@
            req_start_index = req_items.size();
            if (op != OP_END && op != OP_BARRIER)
              reset_total++;
@@ -70,7 +80,7 @@ diff -ruN a/tb/gre_tb.sv b/tb/gre_tb.sv
          end
          default:
            case_error($sformatf("record %0d: unknown operation %02x", record, op));
-@@ -496,8 +523,10 @@
+@@ -519,8 +547,10 @@
            repeat (rng_request.range(1, req_gap_max)) next_clk_edge();
  
          word = record_word(record);
@@ -82,7 +92,7 @@ diff -ruN a/tb/gre_tb.sv b/tb/gre_tb.sv
          req_valid <= 1'b1;
          req_data <= word;
          do
-@@ -563,12 +592,54 @@
+@@ -586,12 +616,54 @@
      results_taken++;
    endtask
  
@@ -137,7 +147,7 @@ diff -ruN a/tb/gre_tb.sv b/tb/gre_tb.sv
    end
  
    always @(negedge rst_ing_n) begin
-@@ -620,10 +691,13 @@
+@@ -643,10 +715,13 @@
            else if (res_data !== res_held_data)
              fail($sformatf("res_data changed from %016x to %016x while held", res_held_data, res_data));
          end
@@ -153,7 +163,7 @@ diff -ruN a/tb/gre_tb.sv b/tb/gre_tb.sv
            stall_cycles = 0;
          end
          res_held = res_valid && !res_ready;
-@@ -634,6 +708,8 @@
+@@ -657,6 +732,8 @@
          if (req_valid && req_ready) begin
            requests_taken++;
            stall_cycles = 0;
@@ -162,7 +172,19 @@ diff -ruN a/tb/gre_tb.sv b/tb/gre_tb.sv
          end
          req_held = req_valid && !req_ready;
          req_held_data = req_data;
-@@ -1482,6 +1558,8 @@
+@@ -1569,6 +1646,11 @@
+       user_running[user] = 0;
+       user_committed[user] = 0;
+     end
++    status_zero_words = 0;
++    status_one_words = 0;
++    status_free_words = 0;
++    status_free_ones = 0;
++    range_words = 0;
+   endtask
+ 
+   task automatic play_case();
+@@ -1606,6 +1688,8 @@
        fail($sformatf("%0d required and %0d optional results never arrived", live_required, live_optional));
  
      $display("taken: %0d beats, %0d requests, %0d results", beats_taken, requests_taken, results_taken);
@@ -170,4 +192,4 @@ diff -ruN a/tb/gre_tb.sv b/tb/gre_tb.sv
 +             status_zero_words, status_one_words, status_free_words, status_free_ones, range_words);
      if (light_traffic)
        report_throughput();
-     finish_run();
+   endtask

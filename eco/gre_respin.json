@@ -38,8 +38,8 @@
       "+test=reset_ingest +seed=8 +cases=build/respin/src/tests/cases",
       "+test=reset_both +seed=9 +cases=build/respin/src/tests/cases",
       "+test=mixed +seed=10 +cases=build/respin/src/tests/cases",
-      "+test=saturate +seed=11 +cases=build/respin/src/tests/cases",
-      "+test=low_energy +seed=12 +cases=build/respin/src/tests/cases"
+      "+test=saturate +seed=11 +then=exponent +cases=build/respin/src/tests/cases",
+      "+test=low_energy +seed=12 +then=hold +cases=build/respin/src/tests/cases"
     ]
   },
   "spec": "build/respin/src/doc/plan.rst",
