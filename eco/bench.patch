@@ -33,12 +33,24 @@ diff -ruN a/tb/gre_tb.sv b/tb/gre_tb.sv
    // monitor state
    bit armed;
    int fail_count;
-@@ -292,8 +304,13 @@
+@@ -292,6 +304,8 @@
      int last_group;
      logic [7:0] op;
      logic [63:0] word;
 +    string case_dir;
 +    bit status_expected;
+ 
+     record_count = 0;
+     segment_op.delete();
+@@ -303,12 +317,16 @@
+     req_items.delete();
+     req_expect_kind.delete();
+     req_expect_word.delete();
++    first_low_item.delete();
+     beat_total = 0;
+     group_total = 0;
+     reset_total = 0;
+     idle_total = 0;
  
 -    case_path = {"tests/cases/", test_name, ".hex"};
 +    if (!$value$plusargs("cases=%s", case_dir))
@@ -48,14 +60,6 @@ diff -ruN a/tb/gre_tb.sv b/tb/gre_tb.sv
      file = $fopen(case_path, "r");
      if (file == 0) begin
        case_error("cannot open the case file");
-@@ -313,6 +330,7 @@
-     req_items.delete();
-     req_expect_kind.delete();
-     req_expect_word.delete();
-+    first_low_item.delete();
-     beat_total = 0;
-     group_total = 0;
-     reset_total = 0;
 @@ -354,6 +372,14 @@
              case_error($sformatf("record %0d: tag or size differs from the request", record));
            req_expect_kind[last_group] = (op == OP_RESULT) ? EXPECT_REQUIRED : EXPECT_OPTIONAL;

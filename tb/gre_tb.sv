@@ -293,17 +293,7 @@ module gre_tb;
     logic [7:0] op;
     logic [63:0] word;
 
-    case_path = {"tests/cases/", test_name, ".hex"};
-    file = $fopen(case_path, "r");
-    if (file == 0) begin
-      case_error("cannot open the case file");
-      return;
-    end
-    $fclose(file);
-    for (int i = 0; i < MEMORY_WORDS; i++)
-      case_memory[i] = '1;
-    $readmemh(case_path, case_memory);
-
+    record_count = 0;
     segment_op.delete();
     ing_first.delete();
     ing_last.delete();
@@ -318,10 +308,20 @@ module gre_tb;
     reset_total = 0;
     idle_total = 0;
 
+    case_path = {"tests/cases/", test_name, ".hex"};
+    file = $fopen(case_path, "r");
+    if (file == 0) begin
+      case_error("cannot open the case file");
+      return;
+    end
+    $fclose(file);
+    for (int i = 0; i < MEMORY_WORDS; i++)
+      case_memory[i] = '1;
+    $readmemh(case_path, case_memory);
+
     ing_start_index = 0;
     req_start_index = 0;
     last_group = -1;
-    record_count = 0;
     for (int record = 0; record < MEMORY_WORDS / 4; record++) begin
       op = record_op(record);
       if (case_memory[4 * record][127:8] != 0)
@@ -1503,7 +1503,7 @@ module gre_tb;
     rng_phase = new(seed, 5);
   endtask
 
-  // A later part's watchdog ends the earlier one's, since its limit counts from the part's own start.
+  // The watchdog of a part falls silent once the next part starts, whose own limit counts from its start.
   task automatic start_watchdog();
     real limit;
     int part;
@@ -1678,9 +1678,9 @@ module gre_tb;
     initial_reset();
     play_case();
 
-    // The second case is played from both resets with the streams of its own run, so its traffic, closing
-    // phase and watchdog are those of +test with its name. The clocks keep the first case's phases, and
-    // the test-mode reset is not repeated.
+    // The second case replays from both resets with the streams of a run of its own name, so its traffic,
+    // closing phase and watchdog are those of that run. The clocks keep their phases, whose two draws are
+    // dropped, and the test-mode reset is not repeated.
     if (fail_count == 0 && $value$plusargs("then=%s", test_name)) begin
       part_number++;
       clear_part();
