@@ -522,3 +522,13 @@ Case files
   whose expected result is optional must either return that word before the
   reset ends or never return. The testbench chooses the handshake timing and
   the reset phase and length from its seed.
+
+Runs
+  A run replays the case that ``+test`` names, with the handshake timing and
+  reset phases that its ``+seed`` gives. With ``+then`` it replays a second
+  case once the first has passed, its closing phase and drain included. Both
+  resets are then pulsed as at the start of a run, and the second case takes
+  the traffic, closing phase and watchdog allowance that a run of its own
+  name and seed would take. The clocks keep their phases, and the test-mode
+  reset that opens a run is not repeated. The run passes only if both cases
+  pass.
