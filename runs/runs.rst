@@ -887,6 +887,9 @@ df7089c  1,338     clean clone, empty HOME, at nice   the derivative's detailed 
                    10
 bff9a30  1,551     clean clone, empty HOME, at nice   the base's and the derivative's detailed routes
                    15                                 (12 threads each)
+ddb794f  1,193     the landing's CI run               not recorded
+3aee764  1,559     clean clone, empty HOME, at nice   clean-11's placement, clock tree and global
+                   15                                 route on both layouts (4 and 8 threads)
 =======  ========  =================================  ==================================================
 
 At f9a92e3 the base's chain set the pace, read from the build
