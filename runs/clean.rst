@@ -806,3 +806,74 @@ make. The respin's make, started by the same script once the base's final
 stage had ended, was stopped at once (exit status 143), since its stage,
 checks and sign-off could not end within the session.
 
+
+
+Clean run clean-11
+==================
+
+``make -j6 signoff`` started at ddb794f at 00:27:43, in a fresh clone with
+``build`` linked to an empty folder. At 00:57 the clone moved to 3aee764,
+which adds the bench's second case (``+then``) and gives the respin's runs
+``saturate`` and ``low_energy`` the cases ``exponent`` and ``hold``. No
+layout input changed. Since the make had already copied the respin's
+sources, ``make respin-src respin-check-model`` was run by hand in the
+clone at that moment, between the respin's synthesis and its next stage;
+the respin's RTL still matched the digest of its synthesis
+(``sha256sum -c``). Stage by stage:
+
+=====================  ================  ======================================
+Stage                  Wall clock        Result
+=====================  ================  ======================================
+synthesis (4)          00:27 to 00:34    93,776 cells, netlist equal byte for
+                                         byte to clean-10's
+base floorplan to      to 01:04:10       0 overflow
+global route
+derivative floorplan   to 01:03:10       0 overflow
+to global route
+base detailed route    01:04 to          2,650 s, 0 router markers, 0
+(12 threads)           01:49:10          unrouted nets; database equal byte
+                                         for byte to clean-10's
+base ECO (8 and 12)    to 02:43:44       135 hold buffers, 0 markers
+base final (8)         to 02:49:03       final DEF equal byte for byte to the
+                                         one signed off in signoff-11
+derivative detailed    01:03 to          6,520 s, 0 router markers, 0
+route (12, nice 10)    02:52:38          unrouted nets; database equal byte
+                                         for byte to clean-10's
+base checks, views     02:49 to 03:19    all passed
+base sign-off (8)      03:19 to 03:58    SIGNOFF PASS gre, 28 passed
+                                         (signoff-12)
+respin stage (4)       02:49 to 04:37    shorts on M2 in every round of the
+                                         held route; stopped during round 5
+=====================  ================  ======================================
+
+The base's checks passed: spares 1,941 of 96,888 cells (2.00%), farthest
+cell 18.31 um from a full group, quantizer cluster 20 AO22 and 8 NOR2 or
+inverters, result cluster 5 spare flops, SLVT 28 cells, the floorplan
+with chains, the broken copies, and the scan shift of 135 bits over 1,298
+cycles, which fails with a flop bypassed (10 bits wrong). ``views-check`` passed at SS, TT and FF
+with no model slack more than 0.04 ps optimistic and the inputs' hold up
+to 13.68 ps pessimistic (``ing_addr[2]``), and the broken copy failed with
+152 optimistic slacks (views-6). signoff-12 gave the figures of
+signoff-11: setup +26.50 ps at SS, hold +4.73 ps at FF, worst slew 307.5
+ps, and its ``bench`` ran the new bench's twelve runs.
+
+The respin stage could not end clean (Respin gre_respin, On the mended
+base (clean-11)). Its rounds of the held route showed the same shorts
+from round 1, and the stage fails when the round it keeps has router
+markers. At 04:37:06 the make was stopped (``kill`` of its process group,
+exit status 143) during round 5, so that the derivative's ECO stage,
+which ``make signoff`` holds back until the respin stage ends, could run
+at once. Until then the machine's memory in use had peaked at 42.2 GB of
+47.2 GB at 03:44:24, with a checker session of the respin's rounds (22.7
+GB), the base's sign-off and the respin stage's own session.
+
+Release run release-3
+---------------------
+
+``signoff run signoff/gre.toml --release --out build/release_gre -j 8`` in
+clean-11's clone at 3aee764, from a script that waited for ``checks and
+sign-off passed`` in ``build/status/gre`` and took a 16 GB share of the
+make's memory pool. It ran from 03:58:45 to 04:35:28, beside the respin
+stage, and ended with exit status 0::
+
+    SIGNOFF PASS gre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -408,3 +408,37 @@ final database outside the make, printed::
 
 Its route, rounds and checks have not run on the mended base, whose ECO
 stage was then run again with a lower split target (Clean runs, clean-10).
+
+On the mended base (clean-11)
+-----------------------------
+
+In clean-11 the respin stage ran on the mended base's final database, whose
+DEF equals the one signed off in signoff-11. The edits took the cells of
+a8631d1's trial (change 1 18 AO22, change 2 8 cells), and the rounds of
+the held route began at 02:59. Every round left shorts on M2 between
+changed nets and held wires of lane 1, above the spare gates
+``spare_quant3_ao22_5`` and ``spare_quant3_ao22_3`` (x 152.0 to 152.7 um,
+y 81.63 to 81.74 um), which change 1 takes for ``q[0]`` and ``q[1]``:
+
+=====  =========  ==============  =================  ==============
+Round  Keep-outs  Corner markers  Other markers      Router markers
+=====  =========  ==============  =================  ==============
+1      0          28              2 (shorts)         2
+2      28         10              2                  5
+3      37         5               3                  12
+4      37         3               3 (shorts)         not printed
+=====  =========  ==============  =================  ==============
+
+Round 1, from the checker and from the router::
+
+    Short M2 152.1850 81.6840 152.2310 81.7020 {net:coef_q\[1\] net:g_lane\[1\].u_lane/_09789_}
+    Short M2 152.6710 81.6840 152.7350 81.7020 {net:coef_q\[0\] net:g_lane\[1\].u_lane/_09789_}
+
+The rounds add keep-outs only for corner-spacing markers, so nothing
+moves the new wires off the held M2 wire of ``_09789_`` and later
+``_01358_``, which run over the input pins of both gates. The stage keeps
+the round with the fewest router markers and stops when any are left, so
+it could not end clean. The make was stopped during round 5, at 04:37,
+to give the derivative's ECO stage the memory. The quantizer cluster holds
+20 spare AO22 and change 1 takes 18, so the two cells whose pins lie under
+held wires could be left out. That change has not been made or tried.

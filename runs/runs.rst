@@ -838,6 +838,55 @@ estimate.
      - DRC passes, LVS passes; routing 0 violations in 458,222 um
      - 96,888
      - 12,913 (sign-off placement figure)
+   * - clean-11
+     - ddb794f, then 3aee764 from 00:57 (no layout input changed)
+     - ``make -j6 signoff`` from an empty build folder: base to final, its
+       checks, views and sign-off, the derivative to detailed route; the
+       respin stage left shorts on M2 in every round, and the make was
+       stopped during its fifth round
+     - +52.64 / +823.95 (base final, flow extraction)
+     - 0
+     - see signoff-12
+     - 0
+     - 0 router markers, 0 unrouted nets, on both layouts
+     - 96,888 (base); 93,776 at synthesis
+     - 12,913 (sign-off placement figure)
+   * - views-6
+     - clean-11 at 3aee764
+     - the base's timing models written and checked inside ``make
+       signoff``: ``views-check`` passes at SS, TT and FF, no model slack
+       more than 0.04 ps optimistic, inputs' hold up to 13.68 ps
+       pessimistic (``ing_addr[2]``); the broken copy fails (152
+       optimistic slacks)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - signoff-12
+     - clean-11 at 3aee764
+     - ``signoff run signoff/gre.toml --record -j 8`` inside ``make
+       signoff``: SIGNOFF PASS, 28 passed
+     - +26.50 (SS, sign-off extraction); shift mode +0.95 ns
+     - 0
+     - +14.67 at SS, +12.19 at TT, +4.73 at FF
+     - 0
+     - DRC passes, LVS passes; routing 0 violations in 458,222 um
+     - 96,888
+     - 12,913 (sign-off placement figure)
+   * - release-3
+     - clean-11 at 3aee764
+     - ``signoff run signoff/gre.toml --release -j 8``: SIGNOFF PASS, 29
+       passed, ``record`` 16 of 16
+     - as signoff-12
+     - 0
+     - as signoff-12
+     - 0
+     - DRC passes, LVS passes
+     - 96,888
+     - 12,913 (sign-off placement figure)
 
 Records, by title:
 
@@ -852,7 +901,8 @@ Records, by title:
   release 1.1, signoff-9, signoff-r7, signoff-c3, release-c3 and release
   1.2.
 - Clean runs: clean-1 with signoff-4, clean-2 to clean-5, clean-6 with
-  respin-9, clean-7, clean-8, plumb-1 and clean-9.
+  respin-9, clean-7, clean-8, plumb-1, clean-9, clean-10 with signoff-10,
+  signoff-c4 and signoff-11, and clean-11 with signoff-12 and release-3.
 - Respin gre_respin: respin-1 to respin-8 with signoff-r1 to signoff-r4.
 - Compact derivative gre_compact: compact-1 onward.
 - Timing models against flat timing: views-1 onward.
