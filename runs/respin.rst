@@ -441,4 +441,14 @@ the round with the fewest router markers and stops when any are left, so
 it could not end clean. The make was stopped during round 5, at 04:37,
 to give the derivative's ECO stage the memory. The quantizer cluster holds
 20 spare AO22 and change 1 takes 18, so the two cells whose pins lie under
-held wires could be left out. That change has not been made or tried.
+held wires can be left out. A trial run outside the make, with both cells
+marked as used in a scratch copy of ``eco/respin.tcl`` (not committed) and
+stopped after round 1's route, took ``spare_quant3_ao22_4`` and
+``spare_quant3_ao22_1`` for ``q[0]`` and ``q[1]`` and moved most other
+bits to other cells. Its router left one short in another place::
+
+    Short M2 151.5550 78.6780 151.6190 78.6960 {net:net7625 net:coef_q\[8\]}
+
+So leaving out the cells of one round does not clear the shorts, and the
+stage needs a rule that keeps new wires off held wires over pins, or
+another choice of spares, before it can end clean on the mended base.
