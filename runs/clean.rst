@@ -867,6 +867,15 @@ at once. Until then the machine's memory in use had peaked at 42.2 GB of
 47.2 GB at 03:44:24, with a checker session of the respin's rounds (22.7
 GB), the base's sign-off and the respin stage's own session.
 
+The derivative's stages then ran in a make of their own, ``make -j4
+signoff-compact views-compact`` in the same clone and build folder from
+04:37:30, with ``COMPACT_AFTER`` empty. Its ECO stage found 61 nets over
+the 240 ps split target, split 48 of them and left 13 to
+``repair_design``, and inserted 80 hold buffers. Its detailed route had
+not ended when the session's time for runs ran out, and the make was
+stopped. The derivative's checks and sign-off did not run on this
+database, so signoff-c4 (a8631d1, 272 ps) remains its latest sign-off.
+
 Release run release-3
 ---------------------
 
