@@ -887,6 +887,18 @@ estimate.
      - DRC passes, LVS passes
      - 96,888
      - 12,913 (sign-off placement figure)
+   * - signoff-c5
+     - clean-11 at 3aee764 (the derivative's ECO stage at 240 ps)
+     - ``signoff run signoff/gre_compact.toml -j 10`` by hand after the
+       derivative's final stage: SIGNOFF PASS, 29 passed, ``record`` 16
+       of 16
+     - +31.88 (SS, sign-off extraction); shift mode +1.00 ns
+     - 0
+     - +13.20 at SS, +15.75 at TT, +9.62 at FF
+     - 0
+     - DRC passes, LVS passes; routing 0 violations in 460,130 um
+     - 94,300
+     - 12,737 (sign-off placement figure)
 
 Records, by title:
 
@@ -902,7 +914,8 @@ Records, by title:
   1.2.
 - Clean runs: clean-1 with signoff-4, clean-2 to clean-5, clean-6 with
   respin-9, clean-7, clean-8, plumb-1, clean-9, clean-10 with signoff-10,
-  signoff-c4 and signoff-11, and clean-11 with signoff-12 and release-3.
+  signoff-c4 and signoff-11, and clean-11 with signoff-12, release-3 and
+  signoff-c5.
 - Respin gre_respin: respin-1 to respin-8 with signoff-r1 to signoff-r4.
 - Compact derivative gre_compact: compact-1 onward.
 - Timing models against flat timing: views-1 onward.
