@@ -98,9 +98,9 @@ writes can be missed, and the first pass can then overflow. A load that
 writes quad 0 first and quad 15 last, with the other quads in any order
 between, is therefore covered at every moment. So are a partial load that
 writes neither quad 0 nor quad 15 and a load that a reset cut short, once it
-is repeated from quad 0. A write of quad 15 that follows a write of quad 0
-without writes of quads 1 to 14 between them (for example, a partial load of
-quads 0 and 15) is outside the supported use.
+is repeated from quad 0. A write of quad 15 is outside the supported use
+unless each of quads 1 to 14 has been written since the last write of quad 0
+(a partial load of quads 0 and 15, for example, is not supported).
 
 Write order and groups in flight
 --------------------------------
@@ -176,13 +176,15 @@ A head beat that is still held when a hold on its user ends has waited
 through one hold. Until it leaves, no first pass on its user starts. At the
 end of a slot, the context that owns the next slot takes no group whose
 member 0 is that user, and a busy context whose next pass is the first pass
-of a member on that user waits, so the next slot is left idle. The hold that
-still applies ends with the second cycle of the idle slot, and the beat
-leaves the head register at the end of the third if its bank is free. A head
-beat thus waits for at most two holds and leaves at most 35 clk cycles after
-the first of them starts. Single-member groups on one user, sent back to
-back, lose one slot in this way for each of that user's beats that waits
-through a hold.
+of a member on that user waits, so the next slot holds no first pass on that
+user. The hold that still applies ends with the second cycle of that slot. If
+the slot is left idle, the beat leaves the head register at the end of its
+third cycle if its bank is free. If a first pass on another user fills it,
+that pass reads bank 0 in the slot's third cycle, and a beat for bank 0
+leaves at the end of the fourth. A head beat thus waits for at most two holds
+and leaves at most 36 clk cycles after the first of them starts.
+Single-member groups on one user, sent back to back, lose one slot in this
+way for each of that user's beats that waits through a hold.
 
 Request packets
 ---------------

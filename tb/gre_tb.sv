@@ -1388,8 +1388,10 @@ module gre_tb;
     join
     settle();
 
-    // The chain user's beat is at the head by the sixth clk_ing edge from its own, and leaves at most
-    // WAIT_LIMIT clk cycles after the first hold that it waits through has started.
+    // The chain user's beat is at the head by the sixth clk_ing edge from its own. Until the other user's group,
+    // every group is on the chain user, so the slot after the beat's second hold is left idle, and the beat leaves
+    // at most WAIT_LIMIT clk cycles after the first hold that it waits through has started (Isabela-GRE
+    // interface, Ingest queue).
     write_limit = beat_time[0] + (HEAD_EDGES - 1) * ING_PERIOD + WAIT_LIMIT * clk_period;
     first_new = -1;
     lost_slots = 0;
