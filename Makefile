@@ -369,7 +369,7 @@ $(RESPIN_FLOW)/1_synth.v: $(RESPIN_FLOW)/1_synth.digest
 
 $(RESPIN_FLOW)/respin_eco.digest: $(BUILD)/final.gds FORCE
 	@mkdir -p $(RESPIN_LOGS)
-	$(call digest,$(BUILD)/final.odb $(BUILD)/final.spef eco/respin.tcl eco/held_def.py eco/held_route.tcl eco/held_check.tcl eco/corner_fix.tcl flow/extract.tcl flow/extract_db.tcl $(SDC) $(COMMON))
+	$(call digest,$(BUILD)/final.odb $(BUILD)/final.spef eco/respin.tcl eco/spare_access.py eco/held_def.py eco/held_route.tcl eco/held_check.tcl eco/corner_fix.tcl flow/extract.tcl flow/extract_db.tcl $(SDC) $(COMMON))
 
 $(RESPIN_FLOW)/respin_eco.odb: $(RESPIN_FLOW)/respin_eco.digest
 	BUILD=$(RESPIN_FLOW) BASE_BUILD=$(BUILD) $(MEMORY) 24.5 -- $(OPENROAD) eco/respin.tcl > $(RESPIN_LOGS)/respin_eco.log 2>&1 || (tail -40 $(RESPIN_LOGS)/respin_eco.log; exit 1)

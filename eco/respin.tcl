@@ -92,14 +92,50 @@ set respin_flops [list $sticky_flop $bit_flop]
 read_layout_spef [file join $base_dir final.spef]
 report_paths [file join $report_dir respin_paths_before.txt]
 
-# spare cells by kind, nearest first
+# Spare cells whose input pins the held M2 wires of the base leave without free tracks (eco/spare_access.py);
+# the router could reach them only through a short, so none is taken.
+set access_file [file join $report_dir respin_spare_access.txt]
+if {[catch {exec python3 [file join $project_dir eco spare_access.py] [file join $base_dir final.def] \
+                --tech-lef $tech_lef {*}[concat {*}[lmap lef $cell_lefs {list --cell-lef $lef}]] \
+                --out $access_file} result]} {
+    fail "spare access: $result"
+}
+puts $log $result
+set blocked {}
+set channel [open $access_file]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^blocked (\S+):} $line -> name]} {
+        dict set blocked $name 1
+        puts $log "  $line"
+    } elseif {[string trim $line] ne ""} {
+        fail "unread line of $access_file: $line"
+    }
+}
+close $channel
+
+# spare cells by kind, nearest first; where a cluster named by prefix has none left, the nearest of any group
 set used {}
 proc take {kind x y {prefix spare_}} {
+    set best [nearest $kind $x $y $prefix]
+    if {$best eq "" && $prefix ne "spare_"} {
+        set best [nearest $kind $x $y spare_]
+        if {$best ne ""} {
+            puts $::log "  no usable $kind left in $prefix*: [$best getName] taken"
+        }
+    }
+    if {$best eq ""} {
+        fail "no free spare $kind"
+    }
+    dict set ::used [$best getName] 1
+    return $best
+}
+
+proc nearest {kind x y prefix} {
     set best ""
     set best_distance 1e9
     foreach inst [$::block getInsts] {
         set name [$inst getName]
-        if {![string match $prefix* $name] || [dict exists $::used $name]} {
+        if {![string match $prefix* $name] || [dict exists $::used $name] || [dict exists $::blocked $name]} {
             continue
         }
         if {[[$inst getMaster] getName] ne "${kind}_ASAP7_75t_$::main_vt"} {
@@ -112,10 +148,6 @@ proc take {kind x y {prefix spare_}} {
             set best_distance $distance
         }
     }
-    if {$best eq ""} {
-        fail "no free spare $kind"
-    }
-    dict set ::used [$best getName] 1
     return $best
 }
 
