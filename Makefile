@@ -180,9 +180,11 @@ SIGNOFF ?= signoff
 # ci-function, ci-respin and the two flows through placement are independent; .ci/run runs them side by side
 ci: ci-model ci-rtl ci-function ci-flow ci-early ci-respin ci-compact
 
-# the committed cases must be what the generator writes, and each must replay through the model
+# the committed cases must be what the generator writes, and each must replay through the model; the respin's
+# spare-cell access rule on small DEFs of its own
 ci-model:
 	python3 -m unittest discover -s tests/model
+	python3 tests/cases/spare_access_cases.py
 	rm -rf build/ci/cases
 	python3 model/gen_cases.py --out build/ci/cases > /dev/null
 	for case in build/ci/cases/*.hex; do cmp $$case tests/cases/$$(basename $$case) || exit 1; done
