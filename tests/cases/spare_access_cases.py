@@ -1,8 +1,4 @@
-"""eco/spare_access.py on small DEFs written here: two spare AO22 in one row, and held M2 wires over their pins.
-
-Each case states which spares must come out blocked; a DEF that the script cannot read must make it fail. Uses
-the ASAP7 LEFs of the installed flow (FLOW_HOME).
-"""
+# spare access rule on small DEFs: two spare AO22 in one row under held M2 wires
 
 import os
 import subprocess
