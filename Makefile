@@ -195,6 +195,8 @@ ci-rtl:
 	tests/elab/lanes.sh
 	tests/xcheck/run.sh
 	tests/xcheck/run.sh --bad
+	tests/acc_read/run.sh
+	tests/acc_read/run.sh --bad
 
 ci-function:
 	$(SIGNOFF) run signoff/gre.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/function
