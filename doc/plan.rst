@@ -324,7 +324,10 @@ any of its nine stages, and while a residual access is issued, at the SRAM
 or being read back. In every other cycle the lane is idle and the enable is
 0, so its pipeline registers, the accumulators among them, keep their
 values. The accumulators load only in a cycle in which an element stands in
-the ACC stage.
+the ACC stage. The reduction reads them only in the cycle after element 15
+of a pass has loaded them, and each pass's 16 elements follow each other
+through the ACC stage without a gap, from element 0, so what they hold
+between passes is never used.
 
 Spare cells
 -----------
