@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # usage: tests/acc_read/run.sh [--bad | --cover]
 # --bad runs the check on a copy of rtl/ with late_read.patch applied, and passes only if the check fails
-# --cover runs the checker's cover statements, which takes about 12 minutes
+# --cover runs the checker's cover statements, which takes about 14 minutes
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
