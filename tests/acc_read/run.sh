@@ -46,7 +46,6 @@ depth 80
 $( [ $mode = cover ] && echo "smtbmc yices" || ([ $mode = bad ] && echo "abc bmc3" || echo "abc pdr") )
 
 [script]
-plugin -i slang
 read_slang --top acc_read_check --single-unit --compat vcs --ignore-timing icg_model.sv gre_clock_gate.sv gre_seq.sv gre_lane.sv acc_read_check.sv
 prep -flatten -top acc_read_check
 
