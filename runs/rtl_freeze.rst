@@ -71,7 +71,21 @@ new one).
   the interface allows, which the proof may apply, leaves elements in the
   pipeline.
 
-The specification states the first two rules (Scan and clock gating), but
-neither is checked: the testbench may not reach inside the design, and the
-mutant netlist is flattened without the names of the lane's enable and
-accumulators.
+The specification states the first two rules (Scan and clock gating). The
+testbench may not reach inside the design, and the mutant netlist is
+flattened without the names of the lane's enable and accumulators, so
+neither rule is checked there. Since 9d2b65a ``tests/acc_read`` (part of
+``make ci``) proves the read side of the second with the sequencer's inputs
+free after a reset: each read of the accumulators follows a load by element
+0, and no clk edge since has found the ACC stage empty. A copy whose read
+comes one cycle late fails it. That the mutant's accumulator then equals the
+design's at each read follows from the accumulator's ten lines, and was seen
+in simulation (all twelve bench runs pass with every lane's ``acc_q``
+mutated by hand), but is not part of the proof. The clock-gate rule is not
+checked.
+
+With the mended RTL, sign-off in signoff-13 sets the clock-gate mutant (101)
+aside by its own rule, as a change of a RAM's idle pins, unused reads, order
+of words or scan mode only, and draws another in its place. It then
+reports the lane 2 accumulator (111) and lane 3's ``stage_valid`` (102) as
+the two survivors in control logic, 18 of 20 caught.
