@@ -74,7 +74,10 @@ test or run that covers the fix; "open" means that it has not run yet.
        there, and its sign-off signoff-r4 passes, these runs included.
        Release 1.0's respin stage respin-9 (clean-6) leaves 745.95 ps
        again, and its sign-offs signoff-r5 and release-r1 pass, these runs
-       included.
+       included. On the mended base, held M2 wires leave three of the 20
+       AO22 without free tracks over their inputs, so respin-10 (clean-12)
+       takes 17 of them and one AO22 of the spare grid. It leaves 741.06 ps,
+       and signoff-r8 passes.
    * - R5
      - A sticky bit from the bare range flag reads 1 after reset, because the
        reciprocal's input is 0, and bit 63 driven straight to the port

@@ -452,3 +452,99 @@ bits to other cells. Its router left one short in another place::
 So leaving out the cells of one round does not clear the shorts, and the
 stage needs a rule that keeps new wires off held wires over pins, or
 another choice of spares, before it can end clean on the mended base.
+
+Spare cells under held wires (respin-10, clean-12)
+--------------------------------------------------
+
+The shorts of clean-11 come from the input pins of the spare AO22. Their
+B1 and B2 pins reach only the three M2 tracks at 81, 117 and 153 nm above
+the row, and the two pins lie 54 nm apart, closer than a VIA12 pad (28 nm)
+and M2's end-to-end spacing (31 nm) allow on one track. In the base the
+group's tie net reaches every input along the 81 nm track. Over
+``spare_quant3_ao22_5`` the held wires of ``g_lane[1].u_lane/_01358_`` and
+``_09789_`` run along the other two, so once B1 and B2 are on different
+nets one of them has no track without a short. ``spare_quant3_ao22_3``
+and ``spare_quant1_ao22_2`` (under ``net7625`` and ``net8848``) are in
+the same state.
+
+Since 6ba87ae the stage runs ``eco/spare_access.py`` on the base's DEF
+before the edits. For each spare cell it lists the M2 tracks over each
+input pin where a VIA12 pad fits inside the pin and no held M2 shape lies
+within the spacing of the pad, and it marks the cell blocked when its
+inputs cannot all take a free track, with pins closer than a pad and the
+end-to-end spacing on different tracks. The tie nets' wires do not count.
+``take`` passes over blocked cells, and change 1 takes the nearest AO22 of
+any spare group when its quantizer cluster has none left. On the mended
+base the rule marks exactly the three cells above among the 20 quantizer
+AO22, and three AO22 of the spare grid::
+
+    spare cells with input pins: 1664, blocked by held M2 wires: 6
+      blocked spare_quant1_ao22_2: A1 189,225 A2 189 B1 189 B2 189
+      blocked spare_quant3_ao22_3: A1 45,81,117 A2 81 B1 81 B2 81
+      blocked spare_quant3_ao22_5: A1 81 A2 81 B1 81 B2 81
+    ...
+      no usable AO22x1 left in spare_quant*: spare_r06c10_ao22 taken
+    change 1 q[8]: spare_r06c10_ao22 drives place7613/A ...
+
+The four quantizer AO22 that clean-11 used with no short
+(``spare_quant2_ao22_3``, ``_4``, ``_5`` and ``spare_quant3_ao22_4``) pass.
+``tests/cases/spare_access_cases.py`` (part of ``make ci``) runs the rule
+on small DEFs: a held wire on one of the three tracks leaves both cells
+usable, two or three blocked tracks block both, the tie net's wires block
+none, and a via that the tech LEF lacks fails the script. A copy of the
+rule that never blocks fails two of these cases.
+
+respin-10 is the stage inside clean-12 (Clean runs), on clean-11's base
+final database. Change 1 takes 17 quantizer AO22 and ``spare_r06c10_ao22``
+for ``q[8]``, change 2 the same 8 cells as before. The rounds:
+
+=====  =========  ==============  =============  ==============  ==========
+Round  Keep-outs  Corner markers  Other markers  Router markers  Route (s)
+=====  =========  ==============  =============  ==============  ==========
+1      0          21              0              0               407
+2      21         4               0              0               466
+3      25         5               0              6 (keep-outs)   746
+4      26         2               0              0               407
+=====  =========  ==============  =============  ==============  ==========
+
+Round 3's router markers lie on four keep-outs at ``coef_i[5]`` and
+``spare_r05c19_tie_low``, which round 4 dropped. Round 4 is kept, and the
+line-end fix took its two corners::
+
+    line-end fix at 1 half widths: 2 patches, 0 markers without a changed wire's corner
+      check over 145008 71486 260478 80794: 0 markers of changed nets
+    route rounds: 4, round kept: 4, keep-outs: 26, dropped: 4, router markers: 0, corner-spacing markers left: 0
+    detailed route: 2119 s, 0 markers, 0 unrouted nets
+
+The broadcast stage keeps +741.06 ps at SS on the flow's extraction
+(``g_lane[0].u_lane/coef0_i[5]``, through ``spare_quant0_ao22_2``). The
+respin's project checks in clean-12::
+
+    change 1: 18 cells, 18 AO22x1
+    change 2: 8 cells, 1 AND2x2, 2 AOI21x1, 2 INVx1, 1 NAND2x1, 2 SDFHx1
+    rewired pins 178, changed nets 76, new nets 25, untouched nets with other wires 0
+    PASS respin: 26 spare cells rewired, no base cell changed, every untouched net keeps its wires
+    PASS xor: 36 layers compared, 11 metal or via layers changed, no other layer differs
+
+with each broken copy failing. Shapes changed by layer: M1 93, V1 313, M2
+965, V2 1,732, M3 1,272, V3 936, M4 539, V4 197, M5 133, V5 72, M6 36; V6,
+M7 and every device, contact and local-interconnect layer equal.
+
+signoff-r8, ``signoff run signoff/gre_respin.toml --record -j 8`` inside
+clean-12, passed every check::
+
+    PASS  frozen       7 of 7 items passed, 597 s
+    PASS  gatesim      24 of 24 items passed, 683 s
+    PASS  routing      6 of 6 items passed, 2445 s
+    SIGNOFF PASS gre_respin: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +24.43 ps at SS (func, ``scan_in[1]`` to
+``u_ingest/g_entry[4].entry_data[37]``), +0.95 ns (shift); hold +12.99 ps
+at SS, +13.53 ps at TT, +4.74 ps at FF in both modes; IR drop 0.60% on VSS
+and 0.39% on VDD (estimates: typical-only fakeram views); ``equiv`` 6 of 6
+and ``rtl`` 7 of 7 against the patched RTL (9,303 of 10,391 registers
+proved, the rest on 64 random runs of 20,000 cycles); ``bench`` 16 of 16
+with ``saturate`` followed by ``exponent`` and ``low_energy`` by ``hold``;
+coverage 100% of lines and branches; ``mutants`` 30 of 30, and 18 of 20 in
+control logic with one proved equivalent (survivors 101 and 102, RTL
+freeze).

@@ -84,8 +84,10 @@ in simulation (all twelve bench runs pass with every lane's ``acc_q``
 mutated by hand), but is not part of the proof. The clock-gate rule is not
 checked.
 
-With the mended RTL, sign-off in signoff-13 sets the clock-gate mutant (101)
-aside by its own rule, as a change of a RAM's idle pins, unused reads, order
-of words or scan mode only, and draws another in its place. It then
-reports the lane 2 accumulator (111) and lane 3's ``stage_valid`` (102) as
-the two survivors in control logic, 18 of 20 caught.
+With the mended RTL the sign-off's draw differs from run to run. In
+signoff-13, signoff-c6 and release-4 it sets the clock-gate mutant (101)
+aside by its own rule, as a change of a RAM's idle pins, unused reads,
+order of words or scan mode only, and draws the lane 2 accumulator (111)
+in its place, so 111 and lane 3's ``stage_valid`` (102) survive. In
+signoff-r8, release-r2, release-c4 and the ``--only`` runs of CI at
+901210d, 101 and 102 survive. Each run catches 18 of 20 in control logic.

@@ -899,6 +899,108 @@ estimate.
      - DRC passes, LVS passes; routing 0 violations in 460,130 um
      - 94,300
      - 12,737 (sign-off placement figure)
+   * - clean-12
+     - 6ba87ae, on clean-11's build folder
+     - ``make -j6 signoff``: the respin's stage and every check, timing-model
+       check and sign-off of the three levels; the base's and the
+       derivative's stages left in place by their digests; exit status 0
+     - see signoff-13, signoff-r8, signoff-c6
+     - 0
+     - see the sign-offs
+     - 0
+     - 0 router markers, 0 unrouted nets, on the respin
+     - 96,888 (base and respin), 94,300 (derivative)
+     - as the sign-offs
+   * - respin-10
+     - clean-12 at 6ba87ae
+     - the respin's stage with the spare-access rule: 4 rounds of the held
+       route, line-end fix of 2 corners, 0 markers, 0 unrouted nets
+     - +741.06 on the broadcast stage (flow extraction)
+     - 0
+     - not applicable
+     - not applicable
+     - 0 router markers
+     - 96,888
+     - not applicable
+   * - views-7
+     - clean-12 at 6ba87ae
+     - the three levels' timing models checked inside ``make signoff``: no
+       model slack more than 0.05 ps optimistic; inputs' hold up to 13.68 ps
+       (base, respin) and 12.35 ps (derivative) pessimistic; the broken
+       copies fail (152, 153, 205)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - signoff-13
+     - clean-12 at 6ba87ae
+     - ``signoff run signoff/gre.toml --record -j 8`` inside ``make
+       signoff``: SIGNOFF PASS, 28 passed
+     - +26.50 (SS, sign-off extraction); shift mode +0.95 ns
+     - 0
+     - +14.67 at SS, +12.19 at TT, +4.73 at FF
+     - 0
+     - DRC passes, LVS passes; routing 0 violations in 458,222 um
+     - 96,888
+     - 12,913 (sign-off placement figure)
+   * - signoff-r8
+     - clean-12 at 6ba87ae
+     - ``signoff run signoff/gre_respin.toml --record -j 8`` inside ``make
+       signoff``: SIGNOFF PASS, 29 passed
+     - +24.43 (SS, sign-off extraction); shift mode +0.95 ns
+     - 0
+     - +12.99 at SS, +13.53 at TT, +4.74 at FF
+     - 0
+     - DRC passes, LVS passes; routing 0 violations in 458,681 um
+     - 96,888
+     - 12,913 (sign-off placement figure)
+   * - signoff-c6
+     - clean-12 at 6ba87ae
+     - ``signoff run signoff/gre_compact.toml --record -j 8`` inside ``make
+       signoff``: SIGNOFF PASS, 28 passed
+     - +31.88 (SS, sign-off extraction); shift mode +1.00 ns
+     - 0
+     - +13.20 at SS, +15.75 at TT, +9.62 at FF
+     - 0
+     - DRC passes, LVS passes; routing 0 violations in 460,130 um
+     - 94,300
+     - 12,737 (sign-off placement figure)
+   * - release-4
+     - clean-12 at 6ba87ae
+     - ``signoff run signoff/gre.toml --release -j 6``: SIGNOFF PASS, 29
+       passed, ``record`` 16 of 16
+     - as signoff-13
+     - 0
+     - as signoff-13
+     - 0
+     - DRC passes, LVS passes
+     - 96,888
+     - 12,913 (sign-off placement figure)
+   * - release-c4
+     - clean-12 at 6ba87ae
+     - ``signoff run signoff/gre_compact.toml --release -j 6``: SIGNOFF
+       PASS, 29 passed, ``record`` 16 of 16
+     - as signoff-c6
+     - 0
+     - as signoff-c6
+     - 0
+     - DRC passes, LVS passes
+     - 94,300
+     - 12,737 (sign-off placement figure)
+   * - release-r2
+     - clean-12 at 6ba87ae
+     - ``signoff run signoff/gre_respin.toml --release -j 6``: SIGNOFF
+       PASS, 30 passed, ``record`` 16 of 16
+     - as signoff-r8
+     - 0
+     - as signoff-r8
+     - 0
+     - DRC passes, LVS passes
+     - 96,888
+     - 12,913 (sign-off placement figure)
 
 Records, by title:
 
@@ -914,9 +1016,11 @@ Records, by title:
   1.2.
 - Clean runs: clean-1 with signoff-4, clean-2 to clean-5, clean-6 with
   respin-9, clean-7, clean-8, plumb-1, clean-9, clean-10 with signoff-10,
-  signoff-c4 and signoff-11, and clean-11 with signoff-12, release-3 and
-  signoff-c5.
-- Respin gre_respin: respin-1 to respin-8 with signoff-r1 to signoff-r4.
+  signoff-c4 and signoff-11, clean-11 with signoff-12, release-3 and
+  signoff-c5, and clean-12 with signoff-13, signoff-r8, signoff-c6 and
+  release 1.3.
+- Respin gre_respin: respin-1 to respin-8 with signoff-r1 to signoff-r4,
+  and respin-10 with signoff-r8.
 - Compact derivative gre_compact: compact-1 onward.
 - Timing models against flat timing: views-1 onward.
 
@@ -953,6 +1057,8 @@ bff9a30  1,551     clean clone, empty HOME, at nice   the base's and the derivat
 ddb794f  1,193     the landing's CI run               not recorded
 3aee764  1,559     clean clone, empty HOME, at nice   clean-11's placement, clock tree and global
                    15                                 route on both layouts (4 and 8 threads)
+901210d  2,615     clean clone, empty HOME, at nice   the release runs release-4, release-c4 and
+                   15                                 release-r2 (6 jobs each)
 =======  ========  =================================  ==================================================
 
 At f9a92e3 the base's chain set the pace, read from the build
