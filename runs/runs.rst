@@ -1059,6 +1059,7 @@ ddb794f  1,193     the landing's CI run               not recorded
                    15                                 route on both layouts (4 and 8 threads)
 901210d  2,615     clean clone, empty HOME, at nice   the release runs release-4, release-c4 and
                    15                                 release-r2 (6 jobs each)
+cd296f3  1,438     clean clone, empty HOME            nothing
 =======  ========  =================================  ==================================================
 
 At f9a92e3 the base's chain set the pace, read from the build
