@@ -181,10 +181,12 @@ SIGNOFF ?= signoff
 ci: ci-model ci-rtl ci-function ci-flow ci-early ci-respin ci-compact
 
 # the committed cases must be what the generator writes, and each must replay through the model; the respin's
-# spare-cell access rule on small DEFs of its own
+# spare-cell access rule on small DEFs of its own, and its line-end fix on markers of its own, with a broken copy
 ci-model:
 	python3 -m unittest discover -s tests/model
 	python3 tests/cases/spare_access_cases.py
+	tests/cases/corner_fix.sh
+	tests/cases/corner_fix.sh --bad
 	rm -rf build/ci/cases
 	python3 model/gen_cases.py --out build/ci/cases > /dev/null
 	for case in build/ci/cases/*.hex; do cmp $$case tests/cases/$$(basename $$case) || exit 1; done

@@ -528,19 +528,148 @@ proc read_markers {file} {
 }
 
 # Rounds of the route. The router keeps its spacing from the held wires but does not apply the corner-to-corner
-# rule to them, so after each round its checker runs on the database with the new wires, and a keep-out goes
-# where a new corner came too near a held one; the changed nets are then routed again from the same DEF.
+# rule to them, so after each round its checker runs on the database with the new wires. The line-end fix of
+# eco/corner_fix.tcl then patches what corners it can, and a keep-out goes where a new corner that no patch
+# mends came too near a held one. The next round starts from the best round so far: only the changed nets that
+# its markers name are routed again, from a held DEF in which every other changed net is held with that round's
+# wires and patches. After a round whose router left markers of its own, every changed net is routed again
+# from the first held DEF.
 set rounds_allowed 6
 set keepouts {}
 set dropped {}
 set results [dict create]
-set corner_markers [dict create]
+set round_wires [dict create]
+set round_left [dict create]
 set route_seconds 0
 set routed_set [dict create]
+set def_names [dict create]
 foreach name $routed_nets {
     dict set routed_set [[net $name] getName] 1
+    dict set def_names [[net $name] getName] $name
 }
+
+# the best round so far: the fewest router markers, then the fewest markers of changed nets left after its line-end
+# fix, the earliest of equals; none before the first round
+proc best_round {results} {
+    set best ""
+    foreach candidate [lsort -integer [dict keys $results]] {
+        if {$best eq ""} {
+            set best $candidate
+            continue
+        }
+        lassign [dict get $results $candidate] route_count left_count
+        lassign [dict get $results $best] best_route best_left
+        if {$route_count < $best_route || ($route_count == $best_route && $left_count < $best_left)} {
+            set best $candidate
+        }
+    }
+    return $best
+}
+
+# the changed nets that markers name, by their names in the DEF, in the order of routed_nets
+proc marker_nets {markers} {
+    set named [dict create]
+    foreach marker $markers {
+        foreach source [split [lindex $marker 6] " "] {
+            if {[regexp {^net:(.*)$} $source -> name] && [dict exists $::routed_set $name]} {
+                dict set named [dict get $::def_names $name] 1
+            }
+        }
+    }
+    set nets {}
+    foreach name $::routed_nets {
+        if {[dict exists $named $name]} {
+            lappend nets $name
+        }
+    }
+    return $nets
+}
+
+# a wires file with the nets of from_file that are not rerouted and every net of new_file
+proc merge_wires {from_file new_file rerouted output} {
+    set skip [dict create]
+    foreach name $rerouted {
+        dict set skip $name 1
+    }
+    set out [open $output w]
+    set channel [open $from_file]
+    set keep 1
+    foreach line [split [string trimright [read $channel] \n] \n] {
+        set fields [split [string trim $line]]
+        if {[lindex $fields 0] eq "net"} {
+            set keep [expr {![dict exists $skip [lindex $fields 1]]}]
+        }
+        if {$keep} {
+            puts $out $line
+        }
+    }
+    close $channel
+    set channel [open $new_file]
+    puts -nonewline $out [read $channel]
+    close $channel
+    close $out
+}
+
+proc destroy_routed_wires {} {
+    foreach name $::routed_nets {
+        set wire [[net $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
 for {set round 1} {1} {incr round} {
+    set from [best_round $results]
+    set rerouted $routed_nets
+    set round_held_def $held_def
+    if {$from ne "" && [lindex [dict get $results $from] 0] == 0 && [marker_nets [dict get $round_left $from]] ne {}} {
+        set rerouted [marker_nets [dict get $round_left $from]]
+        encode_round_wires [dict get $round_wires $from]
+        foreach name $rerouted {
+            set wire [[net $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        set round_def [file join $build_dir respin_round_$round.def]
+        set round_held_def [file join $build_dir respin_held_$round.def]
+        set round_regular [file join $build_dir respin_regular_$round.txt]
+        write_def $round_def
+        if {[catch {exec python3 $held_py special $round_def $round_held_def --tech-lef $tech_lef \
+                        --regular $round_regular} result]} {
+            fail "held DEF of round $round: $result"
+        }
+        file delete -force $round_def
+        # the nets left regular must be the ones rerouted
+        set reroute_set [dict create]
+        foreach name $rerouted {
+            dict set reroute_set $name 1
+        }
+        set channel [open $round_regular]
+        foreach name [split [string trim [read $channel]] \n] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                fail "regular net $name of round $round's held DEF is not in the database"
+            }
+            if {[$net getSigType] in {POWER GROUND} || [dict exists $reroute_set $name]} {
+                continue
+            }
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                fail "net $name has no wires in round $round's held DEF and is not rerouted"
+            }
+        }
+        close $channel
+        puts $log "route round $round: from round $from, [llength $rerouted] nets routed again: [join $rerouted { }]"
+    } else {
+        puts $log "route round $round: every changed net routed"
+    }
+    set reroute_file [file join $build_dir respin_reroute_$round.txt]
+    set channel [open $reroute_file w]
+    puts $channel [join $rerouted \n]
+    close $channel
+    set ::env(HELD_DEF) $round_held_def
+
     set channel [open $keepout_file w]
     foreach keepout $keepouts {
         puts $channel $keepout
@@ -553,11 +682,18 @@ for {set round 1} {1} {incr round} {
         fail "held route, round $round: $result, see [file join $build_dir logs respin_held_route_$round.log]"
     }
     incr route_seconds [expr {[clock seconds] - $route_start}]
-    if {[catch {exec python3 $held_py wires $routed_def [file join $build_dir respin_routed.txt] $wires_file} result]} {
+    if {[catch {exec python3 $held_py wires $routed_def $reroute_file $wires_file} result]} {
         fail "wires of the routed nets: $result"
     }
     puts $log $result
-    set box [encode_wires $wires_file]
+    set wires_round [file join $build_dir respin_wires_$round.txt]
+    if {$rerouted eq $routed_nets} {
+        file copy -force $wires_file $wires_round
+    } else {
+        merge_wires [dict get $round_wires $from] $wires_file $rerouted $wires_round
+    }
+    destroy_routed_wires
+    set box [encode_wires $wires_round]
     if {$box eq {}} {
         fail "round $round routed no wire"
     }
@@ -565,33 +701,11 @@ for {set round 1} {1} {incr round} {
     set margin [expr {2 * $dbu}]
     set box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
 
-    set candidate [file join $build_dir respin_candidate.odb]
-    set check_report [file join $report_dir respin_check_$round.rpt]
-    file delete -force $check_report
-    write_db $candidate
-    set ::env(CHECK_DB) $candidate
-    set ::env(CHECK_BOX) $box
-    set ::env(CHECK_OUT) $check_report
-    if {[catch {exec openroad -no_init -no_splash -exit -threads 4 [file join $project_dir eco held_check.tcl] \
-                    > [file join $build_dir logs respin_check_$round.log] 2>@1} result]} {
-        fail "check, round $round: $result, see [file join $build_dir logs respin_check_$round.log]"
-    }
-    file delete -force $candidate
-
     # markers that name a changed net; those of held nets alone are the base's and stay as they are
     set corner {}
     set other {}
-    foreach marker [read_markers $check_report] {
-        lassign $marker type layer mx1 my1 mx2 my2 sources
-        set ours 0
-        foreach source [split $sources " "] {
-            if {[regexp {^net:(.*)$} $source -> name] && [dict exists $routed_set $name]} {
-                set ours 1
-            }
-        }
-        if {!$ours} {
-            continue
-        }
+    foreach marker [check_wires $wires_round $box $round] {
+        lassign $marker type layer
         if {$type eq "Corner Spacing" && $layer ni {M1}} {
             lappend corner $marker
         } else {
@@ -610,9 +724,14 @@ for {set round 1} {1} {incr round} {
     if {[file exists $::env(HELD_DRC)]} {
         set route_markers [read_markers $::env(HELD_DRC)]
     }
-    file copy -force $wires_file [file join $build_dir respin_wires_$round.txt]
-    dict set results $round [list [llength $route_markers] [llength $corner]]
-    dict set corner_markers $round $corner
+    # the line-end fix, on a round whose router ended clean
+    set left [concat $corner $other]
+    if {$corner ne {} && $route_markers eq {}} {
+        lassign [fix_corners $corner $other $wires_round $round] wires_round left
+    }
+    dict set results $round [list [llength $route_markers] [llength $left]]
+    dict set round_wires $round $wires_round
+    dict set round_left $round $left
     set step [expr {$dbu / 1000}]
     set near [expr {40 * $step}]
     set changed 0
@@ -636,12 +755,16 @@ for {set round 1} {1} {incr round} {
         }
         set keepouts $kept
     }
-    if {([llength $corner] == 0 && [llength $route_markers] == 0) || $round == $rounds_allowed} {
+    if {([llength $left] == 0 && [llength $route_markers] == 0) || $round == $rounds_allowed} {
         break
     }
-    # the keep-out covers the marker's box, between the two corners, rounded outward to whole nanometres
-    foreach marker $corner {
+    # The keep-out covers the marker's box, between the two corners, rounded outward to whole nanometres. A round
+    # whose router left markers gets no line-end fix, so each of its corner markers gets a keep-out.
+    foreach marker $left {
         lassign $marker type layer mx1 my1 mx2 my2
+        if {$type ne "Corner Spacing" || $layer in {M1}} {
+            continue
+        }
         set kx1 [expr {int(floor($mx1 * $dbu / $step)) * $step}]
         set ky1 [expr {int(floor($my1 * $dbu / $step)) * $step}]
         set kx2 [expr {int(ceil($mx2 * $dbu / $step)) * $step}]
@@ -662,42 +785,22 @@ for {set round 1} {1} {incr round} {
         puts $log "  no keep-out to add or drop: the rounds end"
         break
     }
-    foreach name $routed_nets {
-        set wire [[net $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
 }
 
-# The round kept is the one with the fewest router markers, then the fewest corner-spacing markers, the earliest
-# of equals; its saved wires replace the last round's when it is another.
-set best $round
-foreach candidate_round [lsort -integer [dict keys $results]] {
-    lassign [dict get $results $candidate_round] route_count corner_count
-    lassign [dict get $results $best] best_route best_corner
-    if {$route_count < $best_route || ($route_count == $best_route && $corner_count < $best_corner) \
-            || ($route_count == $best_route && $corner_count == $best_corner && $candidate_round < $best)} {
-        set best $candidate_round
-    }
-}
-if {$best != $round} {
-    foreach name $routed_nets {
-        set wire [[net $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    encode_wires [file join $build_dir respin_wires_$best.txt]
-}
-lassign [dict get $results $best] markers corner_left
-# the corners that the rounds left get the line-end fix of eco/corner_fix.tcl, if the checker then passes it
-if {$corner_left > 0} {
-    set corner_left [fix_corners [dict get $corner_markers $best] [file join $build_dir respin_wires_$best.txt] \
-                         $routed_nets $routed_set]
-}
+# The round kept is the best of all (best_round); its wires, with the patches kept, are encoded in place of the
+# last try's.
+set best [best_round $results]
+encode_round_wires [dict get $round_wires $best]
+lassign [dict get $results $best] markers left_count
 puts $log "route rounds: $round, round kept: $best, keep-outs: [llength $keepouts], dropped: [llength $dropped],\
-    router markers: $markers, corner-spacing markers left: $corner_left"
+    router markers: $markers, markers of changed nets left: $left_count"
+foreach marker [dict get $round_left $best] {
+    puts $log "  left: $marker"
+}
+if {$left_count > 0} {
+    puts "Warning: the respin's route left $left_count markers of changed nets, listed in respin_edits.txt; sign-off's\
+        routing and drc checks judge the final database"
+}
 set unrouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
