@@ -318,10 +318,6 @@ proc fix_corners {corner other wires_file round} {
         write_fixed_wires $wires_file $fixed_file [concat $accepted $fixes]
         set checked [concat $accepted $fixes]
         set left [check_wires $fixed_file $box fix_${round}_$scale]
-        set own [dict create]
-        foreach fix $fixes {
-            dict set own [marker_key [lindex $fix end]] 1
-        }
         set pending {}
         set kept 0
         foreach fix $fixes {
