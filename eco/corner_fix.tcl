@@ -3,7 +3,7 @@
 #
 # A corner marker of the router's checker lies between the corner of a changed net's wire and the corner of a
 # held wire, diagonally apart by less than the corner spacing and with no overlap of their projections. The fix
-# extends the changed wire's end along the wire's own direction until it runs past the held wire's corner, so
+# extends the changed wire's end along the layer's direction until it runs past the held wire's corner, so
 # that the two wires face each other edge to edge at the ordinary spacing, and the corner rule no longer
 # applies. Only the changed net gets metal; the held wire is left as it is. Each marker's patch is kept only if
 # the router's checker then finds no new marker of a changed net near it.
@@ -110,9 +110,9 @@ proc wire_shapes {wires_file} {
 
 # The fix of each corner marker: a list of {net layer px py dx1 dy1 dx2 dy2 marker}, a patch rectangle relative to
 # a point on the changed wire's end, that runs the end past the held corner by `scale` half widths of the layer's
-# minimum width. The patch runs along the changed shape's longer side, or along the layer's preferred direction
-# for a square shape such as a via's pad, away from the shape's body: a patch across the gap between the two
-# wires would short them. A marker whose corner lies on no changed wire's corner gets no fix and is returned in
+# minimum width. The patch runs along the layer's preferred direction, the one every wire of these layers runs
+# in, away from the shape's body, and keeps the shape's width: a patch across the gap between the two wires would
+# short them, and the shape at the corner may be a via's pad or a patch of the router a few nanometres long. A marker whose corner lies on no changed wire's corner gets no fix and is returned in
 # the second list.
 proc corner_fixes {markers shapes scale} {
     set fixes {}
@@ -157,13 +157,7 @@ proc corner_fixes {markers shapes scale} {
         lassign $shape slayer sx1 sy1 sx2 sy2
         set tech_layer [$::tech findLayer $layer]
         set overlap [expr {[$tech_layer getWidth] * $scale / 2}]
-        set width [expr {$sx2 - $sx1}]
-        set height [expr {$sy2 - $sy1}]
-        if {$height != $width} {
-            set vertical [expr {$height > $width}]
-        } else {
-            set vertical [expr {[$tech_layer getDirection] eq "VERTICAL"}]
-        }
+        set vertical [expr {[$tech_layer getDirection] eq "VERTICAL"}]
         if {$vertical} {
             set px [expr {($sx1 + $sx2) / 2}]
             set py $cy

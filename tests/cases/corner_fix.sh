@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # usage: tests/cases/corner_fix.sh [--bad]
 # Runs tests/cases/corner_fix_cases.tcl on eco/corner_fix.tcl. --bad runs it on a copy whose patch direction
-# follows the marker's shorter side instead of the changed wire, and passes only if case B (a stagger equal to
+# follows the marker's shorter side instead of the layer, and passes only if case B (a stagger equal to
 # the gap, where that patch crosses the gap) fails and the run ends with the cases' own verdict.
 set -u
 
@@ -22,7 +22,7 @@ mkdir -p "$work"
 script="$root/eco/corner_fix.tcl"
 if [ $mode = bad ]; then
   script="$work/corner_fix_bad.tcl"
-  sed 's/set vertical \[expr {$height > $width}\]/set vertical [expr {abs($hy - $cy) <= abs($hx - $cx)}]/' \
+  sed 's/set vertical \[expr {\[$tech_layer getDirection\] eq "VERTICAL"}\]/set vertical [expr {abs($hy - $cy) <= abs($hx - $cx)}]/' \
     "$root/eco/corner_fix.tcl" > "$script"
   if cmp -s "$root/eco/corner_fix.tcl" "$script"; then
     echo "FAIL corner-fix-bad: the direction rule was not found to break"

@@ -57,7 +57,7 @@ expect B {[llength $box] == 4} "a patch for a stagger equal to the gap on M2"
 expect B {$box eq {} || ($y1 == 36 && $y2 == 54)} "the patch stays on the changed wire's track: $box"
 expect B {$box eq {} || ($x1 == 991 && $x2 == 1018)} "the patch runs 9 nm past the held corner: $box"
 
-# C: a square via pad on M3 takes the layer's preferred direction, vertical, and at two half widths runs 18 nm
+# C: a via's pad on M3 (square here) takes the layer's direction, vertical, and at two half widths runs 18 nm
 # past the held corner.
 set box [patch {M3 36 1009 54 1027} [marker M3 18 1000 36 1009] 2]
 lassign $box x1 y1 x2 y2
@@ -70,6 +70,11 @@ expect D {$box eq {36 991 54 1000}} "a level line end gets a patch away from the
 # E: the held wire's upper end faces a changed wire that ends below it on M2; the patch runs right.
 set box [patch {M2 0 36 1000 54} [marker M2 1000 18 1012 36] 1]
 expect E {$box eq {1000 36 1021 54}} "the changed wire's right end runs 9 nm past the held corner at 1012: $box"
+
+# H: the corner lies on a patch of the router 2 nm tall under a via's pad on M3, level with the held wire's
+# corner 18 nm to the right (a marker of no height); the patch still runs down along M3.
+set box [patch {M3 124488 36893 124506 36895} [marker M3 124506 36893 124524 36893] 1]
+expect H {$box eq {124488 36884 124506 36893}} "a router's thin patch gets a patch down along M3: $box"
 
 # F: a marker whose corners lie on no corner of the changed net's shapes gets no fix.
 set box [patch {M3 36 1100 54 2000} [marker M3 18 1000 36 1009] 1]
