@@ -77,7 +77,9 @@ test or run that covers the fix; "open" means that it has not run yet.
        included. On the mended base, held M2 wires leave three of the 20
        AO22 without free tracks over their inputs, so respin-10 (clean-12)
        takes 17 of them and one AO22 of the spare grid. It leaves 741.06 ps,
-       and signoff-r8 passes.
+       and signoff-r8 passes. On clean-13's base the rule blocks six of the
+       20, so respin-11 takes 14 of them and four AO22 of the grid; it
+       leaves 624.79 ps, and signoff-r9 passes.
    * - R5
      - A sticky bit from the bare range flag reads 1 after reset, because the
        reciprocal's input is 0, and bit 63 driven straight to the port

@@ -112,8 +112,9 @@ Revisions
 Two revisions are delivered from the same placement. ``gre`` is the base.
 ``gre_respin`` adds change 1 (saturating coefficient) and change 2 (the
 low-energy status in result bit 63), wired from spare cells of the base on
-M1 to M6 only; its pins, outline, placement, clock tree and every device
-layer are those of the base. The interface specification states how each
+metal and via layers only (M1 to M7 and V1 to V6 in the latest build); its
+pins, outline, placement, clock tree and every device layer are those of
+the base. The interface specification states how each
 revision's result word differs.
 
 Hand-off views

@@ -548,3 +548,98 @@ with ``saturate`` followed by ``exponent`` and ``low_energy`` by ``hold``;
 coverage 100% of lines and branches; ``mutants`` 30 of 30, and 18 of 20 in
 control logic with one proved equivalent (survivors 101 and 102, RTL
 freeze).
+
+Corners mended in every round (respin-11, clean-13)
+---------------------------------------------------
+
+clean-13 (Clean runs) built the base from an empty build folder on this
+machine. Its inputs are those of clean-11, stage digest for stage digest,
+but its layout is not: the final stage read +52.30 ps on clk and +824.01 ps
+on clk_ing at SS (clean-11: +52.64 and +823.95), with 96,889 cells against
+96,888. Runs repeat exactly at a fixed thread count on one machine; this
+one, built from the same files, routes the base differently. On it
+``eco/spare_access.py`` blocks seven AO22 rather than six::
+
+    spare cells with input pins: 1664, blocked by held M2 wires: 7
+      blocked spare_quant1_ao22_2: A1 225 A2 81,189 B1 189 B2 189
+      blocked spare_quant2_ao22_5: A1 45,81,153 A2 81,153 B1 81 B2 81
+      blocked spare_quant3_ao22_2: A1 81,189,225 A2 81,189 B1 189 B2 189
+      blocked spare_quant3_ao22_3: A1 81,117 A2 81,189 B1 81 B2 81
+      blocked spare_quant3_ao22_4: A1 81,189,225 A2 81,189 B1 189 B2 189
+      blocked spare_quant3_ao22_5: A1 45,81,189 A2 81 B1 81 B2 81
+      blocked spare_r03c11_ao22: A1 81,117 A2 81,117 B1 117 B2 117
+
+so change 1 takes 14 quantizer AO22 and four of the spare grid
+(``spare_r06c10_ao22``, ``spare_r05c11_ao22``, ``spare_r04c10_ao22`` and
+``spare_r05c09_ao22`` for ``q[5]`` to ``q[8]``). Round 1 of the held
+route then leaves 32 corner-spacing markers on changed nets, 30 on M3 and 2
+on M2. Most lie where the router has run a VIA23 pad 2 nm down with a patch
+of its own, level with the corner of a held M3 wire 18 nm to the side: a
+marker box of no height, such as ``g_lane[2].u_lane/_00108_`` against
+``net7618`` at (124.506, 36.893) um, ``net8848`` against ``net7607`` at
+(149.022, 79.277) um and ``u_seq/res_load`` against ``u_seq/_1562_`` at
+(261.378, 70.871) um.
+
+Until 378b722 the stage fixed line ends only after its last round, and
+kept the fix only if the patch of every remaining marker passed the
+checker; every corner that the fix did not take went to a keep-out and a
+new route of every changed net. It now works as follows (``eco/respin.tcl``
+and ``eco/corner_fix.tcl``):
+
+- After each round the line-end fix runs on that round's corner markers.
+  Each patch runs the changed wire's end along its layer's preferred
+  direction (vertical on M3, horizontal on M2) past the held corner by half
+  the layer's minimum width, and keeps the width of the shape at the
+  corner, a via's pad or the router's own patch. The checker then runs once
+  over the markers' box widened by 1 um; a patch is kept unless its own
+  marker stands or a new marker lies within 0.1 um of it, and the rejected
+  ones are tried again at a full width.
+- Only the corners that no patch mends become keep-outs. The next round
+  starts from the best round so far and routes again only the changed nets
+  that its remaining markers name, from a held DEF written for that round in
+  which every other changed net is held with its wires and patches. After a
+  round whose router left markers of its own, every changed net is routed
+  again from the first held DEF.
+- The round kept is the one with the fewest router markers, then the
+  fewest markers of changed nets left after its fix, corner or other. A
+  route that leaves any prints a warning; sign-off's ``routing`` and
+  ``drc`` checks judge the final database.
+
+A first try of this in clean-13, at 378b722, ran each patch along the
+longer side of the shape at the corner, and the router's 2 nm patches sent
+most of them across M3's gap: its check found 175 markers of changed nets
+(shorts, rect-only and minimum-width markers among them) and kept 8 of 32
+patches. That stage was stopped in its second round. Since e3e1ab9 the
+patch follows the layer's direction, and ``tests/cases/corner_fix.sh``
+(part of ``make ci``) runs the rule on cases of its own, that geometry
+among them, and the acceptance against a scripted checker; a copy that
+patches along the marker's shorter side fails it.
+
+respin-11 is the stage at e3e1ab9 on clean-13's base, from 22:58 to 23:15
+(``build/respin/flow/reports/respin_edits.txt``)::
+
+    route round 1: 0 keep-outs, 32 corner-spacing markers and 0 other markers on changed nets
+      line-end fix at 1 half widths: 32 patches, 0 markers without a changed wire's corner
+        check over 123506 34038 264664 126455: 0 markers of changed nets, 32 of 32 patches kept
+      line-end fix of round 1: 32 patches kept, 0 markers of changed nets left
+    route rounds: 1, round kept: 1, keep-outs: 0, dropped: 0, router markers: 0, markers of changed nets left: 0
+    detailed route: 338 s, 0 markers, 0 unrouted nets
+
+The held route took 316 s, the round's check 122 s and the check of the
+patches 80 s, so no second round ran. The broadcast stage keeps +624.79 ps
+at SS on the flow's extraction (``g_lane[2].u_lane/coef0_q[6]``, fed from
+``spare_r05c11_ao22`` of the grid), against 300 ps asked (design review,
+R4). The respin's project checks in clean-13::
+
+    change 1: 18 cells, 18 AO22x1
+    change 2: 8 cells, 1 AND2x2, 2 AOI21x1, 2 INVx1, 1 NAND2x1, 2 SDFHx1
+    rewired pins 178, changed nets 79, new nets 25, untouched nets with other wires 0
+    PASS respin: 26 spare cells rewired, no base cell changed, every untouched net keeps its wires
+    PASS xor: 36 layers compared, 13 metal or via layers changed, no other layer differs
+
+with each broken copy failing. Shapes changed by layer: M1 97, V1 365, M2
+1,017, V2 1,820, M3 1,351, V3 1,015, M4 595, V4 232, M5 167, V5 106, M6
+54, V6 4, M7 2; every device, contact and local-interconnect layer equal.
+The new wires of ``core_rst`` and ``respin_coef_lane_q_8`` (from
+``spare_r05c09_ao22``) each take one M7 segment, a layer that the respin on
+clean-11's base left alone.

@@ -1001,6 +1001,78 @@ estimate.
      - DRC passes, LVS passes
      - 96,888
      - 12,913 (sign-off placement figure)
+   * - clean-13
+     - 1b89582, then e3e1ab9 (layout inputs of the base and the derivative
+       equal to 6ba87ae's)
+     - ``make -j6 signoff`` from an empty build folder: the three levels
+       built and checked, the respin's stage run again at e3e1ab9 by hand
+       in the clone, then ``make -j6 signoff`` at e3e1ab9 in the same
+       folder; exit status exit status 2 for the first make, whose respin target had been stopped, and 0 for the second
+     - +52.30 / +824.01 (base final, flow extraction)
+     - 0
+     - see signoff-14
+     - 0
+     - 0 router markers, 0 unrouted nets, on all three layouts
+     - 96,889 (base and respin), 94,300 (derivative); 93,776 at synthesis
+     - as the sign-offs
+   * - respin-11
+     - clean-13 at e3e1ab9
+     - the respin's stage with the line-end fix in every round: round 1
+       left 32 corner markers, its fix kept 32 of 32 patches, 0 markers,
+       0 unrouted nets
+     - +624.79 on the broadcast stage (flow extraction)
+     - 0
+     - not applicable
+     - not applicable
+     - 0 router markers
+     - 96,889
+     - not applicable
+   * - views-8
+     - clean-13 at e3e1ab9
+     - the three levels' timing models checked inside ``make signoff``: no
+       model slack more than 0.05 ps optimistic; inputs' hold up to
+       13.68 ps (base, respin) and 12.35 ps (derivative) pessimistic; the
+       broken copies fail (152, 153, 205)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - signoff-14
+     - clean-13 at e3e1ab9
+     - ``signoff run signoff/gre.toml --record -j 8`` inside ``make
+       signoff``: SIGNOFF PASS, 28 passed
+     - +24.85 (SS, sign-off extraction); shift mode +0.95 ns
+     - 0
+     - +12.60 at SS, +11.17 at TT, +5.59 at FF
+     - 0
+     - DRC passes, LVS passes; routing 0 violations in 458,042 um
+     - 96,889
+     - 12,913 (sign-off placement figure)
+   * - signoff-r9
+     - clean-13 at e3e1ab9
+     - ``signoff run signoff/gre_respin.toml --record -j 8`` inside ``make
+       signoff``: SIGNOFF PASS, 29 passed
+     - +23.58 (SS, sign-off extraction); shift mode +0.95 ns
+     - 0
+     - +13.60 at SS, +11.90 at TT, +5.94 at FF
+     - 0
+     - DRC passes, LVS passes; routing 0 violations in 458,777 um
+     - 96,889
+     - 12,913 (sign-off placement figure)
+   * - signoff-c7
+     - clean-13 at e3e1ab9
+     - ``signoff run signoff/gre_compact.toml --record -j 8`` inside ``make
+       signoff``: SIGNOFF PASS, 28 passed
+     - +31.88 (SS, sign-off extraction); shift mode +1.00 ns
+     - 0
+     - +13.20 at SS, +15.75 at TT, +9.62 at FF
+     - 0
+     - DRC passes, LVS passes; routing 0 violations in 460,130 um
+     - 94,300
+     - 12,737 (sign-off placement figure)
 
 Records, by title:
 
@@ -1017,10 +1089,10 @@ Records, by title:
 - Clean runs: clean-1 with signoff-4, clean-2 to clean-5, clean-6 with
   respin-9, clean-7, clean-8, plumb-1, clean-9, clean-10 with signoff-10,
   signoff-c4 and signoff-11, clean-11 with signoff-12, release-3 and
-  signoff-c5, and clean-12 with signoff-13, signoff-r8, signoff-c6 and
-  release 1.3.
+  signoff-c5, clean-12 with signoff-13, signoff-r8, signoff-c6 and
+  release 1.3, and clean-13 with signoff-14, signoff-r9 and signoff-c7.
 - Respin gre_respin: respin-1 to respin-8 with signoff-r1 to signoff-r4,
-  and respin-10 with signoff-r8.
+  respin-10 with signoff-r8, and respin-11.
 - Compact derivative gre_compact: compact-1 onward.
 - Timing models against flat timing: views-1 onward.
 
@@ -1060,6 +1132,10 @@ ddb794f  1,193     the landing's CI run               not recorded
 901210d  2,615     clean clone, empty HOME, at nice   the release runs release-4, release-c4 and
                    15                                 release-r2 (6 jobs each)
 cd296f3  1,438     clean clone, empty HOME            nothing
+1b89582  1,426     the landing's CI run               not recorded
+e3e1ab9  2,804     clean clone, empty HOME, at nice   clean-13's second make: the base's checks and
+                   15                                 sign-off, the respin's checks, timing models and
+                                                      sign-off, the derivative's ECO stage
 =======  ========  =================================  ==================================================
 
 At f9a92e3 the base's chain set the pace, read from the build
