@@ -615,6 +615,30 @@ patch follows the layer's direction, and ``tests/cases/corner_fix.sh``
 among them, and the acceptance against a scripted checker; a copy that
 patches along the marker's shorter side fails it.
 
+respin-12 is a trial of the stage as it stood at 1b89582, run by hand
+from a checkout of that commit on clean-13's base database, outside the
+make, from 00:41 to 01:21 (4 threads, under the make's memory pool). Its
+first round found the same 32 markers as respin-11's. Round 2, with 32
+keep-outs, left 7 corner markers and 2 other markers (an end-of-line
+keep-out and a minimum-width marker of ``u_seq/res_load`` on M2). Round 3
+left no corner marker, but its router ended on a short of
+``u_seq/res_load`` with ``u_seq/_1566_`` on M2, so round 2 was kept. The
+line-end fix of that round then left 8 and 6 markers of changed nets at one
+and two half widths, end-of-line markers of ``net7611`` on M3 among them,
+and was not kept::
+
+    route rounds: 3, round kept: 2, keep-outs: 39, dropped: 0, router markers: 0, corner-spacing markers left: 7
+    detailed route: 1273 s, 0 markers, 0 unrouted nets
+
+The seven corners it leaves are ``g_lane[2].u_lane/_00108_`` with
+``net7618`` at (124.551, 36.893) um, ``net7618`` with ``net7064`` at
+(142.695, 125.083), ``net8848`` with ``net7607`` at (149.067, 79.279),
+``net7611`` with ``u_reduce/_01414_`` at (148.779, 78.505), ``net9224``
+with ``respin_coef_lane_i_1``, ``spare_extra1_tie_low`` with
+``u_seq/net6651`` on M3, and ``u_seq/_0389_`` with ``u_seq/res_load`` on
+M2 at (261.349, 71.109) um (centres of the markers' boxes). Its database
+went no further than the stage.
+
 respin-11 is the stage at e3e1ab9 on clean-13's base, from 22:58 to 23:15
 (``build/respin/flow/reports/respin_edits.txt``)::
 

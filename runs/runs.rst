@@ -1027,6 +1027,18 @@ estimate.
      - 0 router markers
      - 96,889
      - not applicable
+   * - respin-12
+     - 1b89582's respin stage on clean-13's base, by hand
+     - a trial of the stage before e3e1ab9: 3 rounds, round 2 kept with 7
+       corner markers and 2 other markers of changed nets, its line-end
+       fix not kept (8 and 6 markers after it)
+     - not measured
+     - not applicable
+     - not applicable
+     - not applicable
+     - 0 router markers in the kept round, 7 corner-spacing markers left
+     - 96,889
+     - not applicable
    * - views-8
      - clean-13 at e3e1ab9
      - the three levels' timing models checked inside ``make signoff``: no
@@ -1092,7 +1104,7 @@ Records, by title:
   signoff-c5, clean-12 with signoff-13, signoff-r8, signoff-c6 and
   release 1.3, and clean-13 with signoff-14, signoff-r9 and signoff-c7.
 - Respin gre_respin: respin-1 to respin-8 with signoff-r1 to signoff-r4,
-  respin-10 with signoff-r8, and respin-11.
+  respin-10 with signoff-r8, respin-11 and respin-12.
 - Compact derivative gre_compact: compact-1 onward.
 - Timing models against flat timing: views-1 onward.
 
