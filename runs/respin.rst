@@ -556,9 +556,9 @@ clean-13 (Clean runs) built the base from an empty build folder on this
 machine. Its inputs are those of clean-11, stage digest for stage digest,
 but its layout is not: the final stage read +52.30 ps on clk and +824.01 ps
 on clk_ing at SS (clean-11: +52.64 and +823.95), with 96,889 cells against
-96,888. Runs repeat exactly at a fixed thread count on one machine; this
-one, built from the same files, routes the base differently. On it
-``eco/spare_access.py`` blocks seven AO22 rather than six::
+96,888. Earlier clean runs repeated each other byte for byte at the pinned
+thread counts; this one, from the same files, routes the base differently.
+On it ``eco/spare_access.py`` blocks seven AO22 rather than six::
 
     spare cells with input pins: 1664, blocked by held M2 wires: 7
       blocked spare_quant1_ao22_2: A1 225 A2 81,189 B1 189 B2 189
@@ -573,12 +573,14 @@ so change 1 takes 14 quantizer AO22 and four of the spare grid
 (``spare_r06c10_ao22``, ``spare_r05c11_ao22``, ``spare_r04c10_ao22`` and
 ``spare_r05c09_ao22`` for ``q[5]`` to ``q[8]``). Round 1 of the held
 route then leaves 32 corner-spacing markers on changed nets, 30 on M3 and 2
-on M2. Most lie where the router has run a VIA23 pad 2 nm down with a patch
-of its own, level with the corner of a held M3 wire 18 nm to the side: a
-marker box of no height, such as ``g_lane[2].u_lane/_00108_`` against
-``net7618`` at (124.506, 36.893) um, ``net8848`` against ``net7607`` at
-(149.022, 79.277) um and ``u_seq/res_load`` against ``u_seq/_1562_`` at
-(261.378, 70.871) um.
+on M2. Each of the 30 on M3 is a line end of a changed wire level with, or
+at most 3 nm from, the end of a held wire on the next track 18 nm to the
+side (a marker box 18 nm wide and 0 to 3 nm tall), such as
+``g_lane[2].u_lane/_00108_`` against ``net7618`` at (124.506, 36.893) um,
+``net8848`` against ``net7607`` at (149.022, 79.277) um and
+``u_seq/res_load`` against ``u_seq/_1562_`` at (261.378, 70.871) um. At
+the first of these the changed wire's corner is a patch of the router 2 nm
+tall under a VIA23 pad.
 
 Until 378b722 the stage fixed line ends only after its last round, and
 kept the fix only if the patch of every remaining marker passed the
