@@ -1148,6 +1148,7 @@ cd296f3  1,438     clean clone, empty HOME            nothing
 e3e1ab9  2,804     clean clone, empty HOME, at nice   clean-13's second make: the base's checks and
                    15                                 sign-off, the respin's checks, timing models and
                                                       sign-off, the derivative's ECO stage
+bc04f77  1,180     clean clone, empty HOME            nothing
 =======  ========  =================================  ==================================================
 
 At f9a92e3 the base's chain set the pace, read from the build
